@@ -1,0 +1,173 @@
+Tisza-MAE specification
+=======================
+
+Tisza-MAE is the instance mask assembly engine of the segmentation NPU. It turns the detection head's instances and the
+prototype head's planes into a label map, one 32 by 32 output tile at a time. For each tile it loads a 10 by 10 window of
+32 prototype planes. Every instance whose box meets the tile then makes one pass: 100 logits, 100 sigmoid probabilities,
+a bilinear upsample to 32 by 32, crop, threshold and per-pixel arbitration against the label tile. A finished tile is
+drained as 8-bit instance IDs while the next tile is assembled. What is seen at the ports, the registers and the
+arithmetic are given in the interface manual. This document gives the implementation.
+
+The block is hardened flat as ``tisza_mae`` on ASAP7, at 889 ps (1.125 GHz) at SS, 0.63 V, 100 C, with ten SRAM macros.
+
+Rates and sizes
+---------------
+
+A pass lasts 128 cycles, set by the label tile: 1,024 pixels read and written 8 a cycle in 128 words. The logits of a
+pass take 100 cycles with ``MULT_LANES = 32`` multipliers (one 32-term dot product a cycle), so the logits of pass
+``k+1`` run under the upsampling of pass ``k``. ``MULT_LANES`` must divide 32. At 16 a logit takes two cycles, a pass's
+logits take 200 cycles and set the rate, so 32 is built.
+
+The workload of the exit criteria is a 4 by 4 tile frame with 8 instances whose boxes meet every tile, 128 passes. The
+bench prints ``FIGURE cycles_per_instance_tile X``, where ``X`` is the number of cycles from the first label-tile write
+of the first pass to the last label-tile write of the last pass, plus one, divided by the number of passes. The
+design gives exactly 128.
+
+Between frames the label writes pause while the next list is taken (five cycles a record) and its first tile is scanned
+(one cycle a record) and the first pass runs its logits, less the tail of the previous frame's last pass. The interface
+manual gives the bound.
+
+Units
+-----
+
+=================== ==================================================================================
+Unit                Function
+=================== ==================================================================================
+mae_proto_ingest    prototype port, skid buffer, pairs adjacent pixels, writes the loading window
+mae_window_buffer   two windows of two 64x256 macros each, swapped at tile boundaries
+mae_inst_ingest     instance port, five beats a record, coefficient and box memories, frame parameters
+mae_sequencer       tile loop, overlap scan, pass issue, window swap, pass descriptors, list admission
+mae_logit_array     window read, byte-slice lanes, adder tree, shift, round and saturation
+mae_sigmoid         fixed 256-entry table, signed Q3.4 to UQ0.8
+mae_prob_tile       two banks of 10 by 10 probability registers
+mae_upsampler       descriptor queue, window muxes, eight bilinear lanes, edge clamp, crop, threshold
+mae_label_arbiter   label-tile macros, 128-bit read-modify-write, tile hand-over to the drain
+mae_label_drain     label port, reads the finished tile's ID macro
+mae_ring_node       ring port, registers, commit, on ``ring_clk``
+mae_config_sync     configuration and status crossings, with both clocks
+=================== ==================================================================================
+
+SRAMs, clock gates and synchronizers are used only through ``mae_sram_64x256``, ``mae_rf_64x64``, ``mae_rf_128x64``,
+``mae_clock_gate`` and ``mae_sync``. The top, ``tisza_mae``, holds the reset synchronizers and the first level of the
+reset tree, and connects the units.
+
+Logit pipeline
+--------------
+
+Cycles count from the read of window word ``w``, for the later pixel of the pair (``2w+1``). The earlier pixel is one
+cycle ahead from cycle 2 on.
+
+===== ================================================================================
+Cycle Stage
+===== ================================================================================
+0     both macros of the active window read word ``w``
+1     read staging registers in the byte slices take the macro outputs directly
+2, 3  operand registers, pixel ``2w`` then ``2w+1``
+4     product registers, 16 bits signed
+5-9   adder tree, one registered level a cycle, 32 to 1, 21-bit sum
+10    right shift by ``LOGIT_SHIFT``, round half up, saturate to Q3.4
+11    sigmoid table
+12    probability-tile bank write
+===== ================================================================================
+
+The limit is 13 cycles, so one stage is left for a wire stage if placement needs it. An assertion in the top holds the
+latency at 12. A window word is read every second cycle, which gives one pixel a cycle to the lanes. Each byte slice
+``k`` holds the staging of plane ``k`` for both pixels, the operand and coefficient registers, the multiplier and its
+product register. The first adder level sits with its slice pair. The coefficient registers take the coefficient
+macro's output in the cycle after the sequencer reads it and hold it for the pass.
+
+Rounding is computed as ``(s >> n) + s[n-1]`` in 22 bits, which equals ``floor((s + 2**(n-1)) / 2**n)`` with no
+overflow at any shift.
+
+Pass flow
+---------
+
+The sequencer owns the tile loop. For the next tile it scans the box memory, one record a cycle, and builds a 64-bit hit
+mask. For the current tile it issues one pass for each set bit in index order. A pass is issued when:
+
+* the logit array is idle,
+* the pass's probability bank (banks alternate pass by pass) has been released by the upsampling of its previous pass,
+* the tile's window is active, and
+* the descriptor queue has room.
+
+At issue the sequencer reads the record's coefficient word and box, and writes a descriptor to the upsampler's queue:
+instance ID, crop bounds in tile coordinates, edge flags, threshold, probability bank and the flags first of tile, last
+of tile and last of frame. The shift goes to the logit array. A tile that no box meets writes a descriptor of its own
+kind, so that its empty tile reaches the drain in order.
+
+The upsampler takes a descriptor when its probability bank is complete and, for a tile's first pass, when the tile's
+label tile has been released by the drain. It reads the bank and sends one label word of eight candidates a cycle to the
+arbiter, then releases the bank. The arbiter reads the stored ID and probability word, chooses per pixel and writes the
+word back two cycles later. The first pass of a tile writes without reading. After the tile's last pass, the arbiter
+hands the label tile to the drain.
+
+The window swaps when the current tile has issued its last pass, its logit reads are done, and the next window is fully
+loaded. Label tiles alternate tile by tile, probability banks pass by pass.
+
+Admission of the next frame's records follows the interface manual. The frame parameters are kept in the instance
+ingest from the frame's first record beat, and are carried by descriptors and the drain's tile queue from issue on.
+
+Memories
+--------
+
+========================= ==================== ===== ======================================================
+Memory                    Macro                Count Contents
+========================= ==================== ===== ======================================================
+coefficients              fakeram7_64x256      1     one word a record, byte ``k`` is the coefficient of plane ``k``
+box, class, score         fakeregfile_64x64    1     one word a record, the fifth beat's bits 56:0
+prototype windows         fakeram7_64x256      4     two windows, a low (planes 0-15) and a high (16-31) macro each
+label tiles               fakeregfile_128x64   4     two tiles, an ID and a probability macro each
+========================= ==================== ===== ======================================================
+
+A window word ``w`` holds pixels ``2w`` and ``2w+1`` (raster index in the window), 50 words. The low macro's word is
+planes 0 to 15 of pixel ``2w`` in bits 127:0 and of pixel ``2w+1`` in bits 255:128, and the high macro likewise for planes 16
+to 31. The macros have no write mask, so the ingest holds the even pixel until the odd one arrives and writes both macros
+at once. Label word ``4*y+j`` holds pixels ``8*j`` to ``8*j+7`` of row ``y``, byte ``i`` for pixel ``8*j+i``.
+
+Every read of a macro goes into a register with no logic in between. The label macros need no clearing after reset,
+because the first pass of a tile writes every word and a tile with no pass drains zeros without reading.
+
+Each macro has its own simulation model in ``rtl/models``, with the pins of the kit's LEF, because the kit ships stubs or
+models with other ports. A write and a read of one register-file word in one cycle do not occur (interface manual,
+Ordering and shared resources), and the models flag it.
+
+Clocks and resets
+-----------------
+
+========== ============ ========== ==========
+Clock      Port         Functional Scan shift
+========== ============ ========== ==========
+core       ``clk``      889 ps     10 ns
+ring       ``ring_clk`` 5 ns       10 ns
+========== ============ ========== ==========
+
+The clocks are asynchronous. Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes.
+
+Each reset pin goes through a two-stage ``mae_sync`` in its own domain, then through one register in the top and one in
+each unit, and is used as a synchronous reset. Each pin also goes through a ``mae_sync`` in the other domain. The ends of
+the two crossings are reset by their own domain's reset or the other domain's reset seen through that synchronizer, so a
+reset of either domain clears the handshake on both sides. The minimum reset lengths in the interface manual make sure
+that the other side is reset before the first side leaves reset. The ring end then sends the committed set again.
+
+Ready and valid outputs are registers ANDed with the unit's reset register, so that no port transfers once reset has
+reached the unit.
+
+The configuration crosses from ``ring_clk`` to ``clk`` by a two-phase handshake: the ring end holds the 22-bit set
+stable, toggles a request, and the core end captures the set when the synchronized request changes and toggles the
+acknowledge. The status crosses back the same way. Both crossings go through ``mae_sync`` (two stages), and each has a
+``set_max_delay -ignore_clock_latency`` of 889 ps and a ``set_false_path -hold`` in the constraints.
+
+Clock gating
+------------
+
+Clock gates are the kit's ICG cells behind ``mae_clock_gate``, with ``scan_en`` on the test enable. They gate the logit
+array's staging and lanes, the probability banks, the upsampler, the arbiter's pipeline and the drain's data registers
+when idle. The unit's reset register is ORed into every gate enable, so gated registers see the reset edges. Port
+registers and the crossings stay on ungated clocks.
+
+Scan
+----
+
+The block has full scan: sixteen chains, fifteen on ``clk`` and one on ``ring_clk``, stitched by placement after
+synthesis. No chain ends on the first stage of a synchronizer. The scan ports are in the RTL, outputs held low until the
+chains are stitched.
