@@ -128,7 +128,7 @@ Sigmoid. The probability code is ``p = T[t]``, with the fixed table
 
 ``T[t] = min(255, floor(256 / (1 + exp(-t/16)) + 0.5))``
 
-so that ``T[0] = 128``, ``T[1] = 132`` and ``T[t] = 255`` for ``t >= 89``. ``p`` is UQ0.8.
+so that ``T[0] = 128``, ``T[1] = 132``, ``T[82] = 254`` and ``T[t] = 255`` for ``t >= 83``. ``p`` is UQ0.8.
 
 Upsampling. Output pixel ``(x, y)`` of the tile (0 to 31) maps to window position ``(2x+5)/8`` across and ``(2y+5)/8``
 down, which puts pixel centres half a pixel in. With

@@ -98,7 +98,7 @@ kind, so that its empty tile reaches the drain in order.
 The upsampler takes a descriptor when its probability bank is complete and, for a tile's first pass, when the tile's
 label tile has been released by the drain. It reads the bank and sends one label word of eight candidates a cycle to the
 arbiter, then releases the bank. The arbiter reads the stored ID and probability word, chooses per pixel and writes the
-word back two cycles later. The first pass of a tile writes without reading. After the tile's last pass, the arbiter
+word back three cycles after it arrives. The first pass of a tile writes without reading. After the tile's last pass, the arbiter
 hands the label tile to the drain.
 
 The window swaps when the current tile has issued its last pass, its logit reads are done, and the next window is fully

@@ -1,0 +1,212 @@
+import random
+import sys
+import unittest
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+import mae_model  # noqa: E402
+from mae_model import Record  # noqa: E402
+
+PLANES = 32
+
+
+def constant_frame(tiles_x, tiles_y, value):
+    return [[(value,) * PLANES for _ in range(8 * tiles_x)] for _ in range(8 * tiles_y)]
+
+
+def label_ids(beats, tiles_x, tile_x, tile_y):
+    """Label IDs of one tile, indexed [y][x], from the label beats of a frame."""
+    start = (tile_y * tiles_x + tile_x) * 128
+    ids = [[0] * 32 for _ in range(32)]
+    for beat in range(128):
+        word, _ = beats[start + beat]
+        for byte in range(8):
+            ids[beat // 4][8 * (beat % 4) + byte] = word >> (8 * byte) & 0xFF
+    return ids
+
+
+class SigmoidTable(unittest.TestCase):
+
+    def test_anchors(self):
+        self.assertEqual(mae_model.sigmoid(0), 128)
+        self.assertEqual(mae_model.sigmoid(1), 132)
+        self.assertEqual(mae_model.sigmoid(-128), 0)
+        for code in range(89, 128):
+            self.assertEqual(mae_model.sigmoid(code), 255, code)
+
+    def test_indexed_by_code(self):
+        self.assertEqual(len(mae_model.SIGMOID_TABLE), 256)
+        self.assertEqual(mae_model.SIGMOID_TABLE[0x80], mae_model.sigmoid(-128))
+        self.assertEqual(mae_model.SIGMOID_TABLE[0xFF], mae_model.sigmoid(-1))
+
+
+class Logit(unittest.TestCase):
+
+    def test_shift_15_extreme_products(self):
+        # 32 * (-128 * -128) = 2**19, and (2**19 + 2**14) / 2**15 = 16.5 rounds to 16
+        total = mae_model.dot_product([-128] * PLANES, [-128] * PLANES)
+        self.assertEqual(total, 524288)
+        self.assertEqual(mae_model.logit_code(total, 15), 16)
+
+        # 32 * (-128 * 127) = -520192, and (-520192 + 16384) / 32768 = -15.375 floors to -16
+        total = mae_model.dot_product([-128] * PLANES, [127] * PLANES)
+        self.assertEqual(total, -520192)
+        self.assertEqual(mae_model.logit_code(total, 15), -16)
+
+        # 32 * 127 * 127 = 516128, and (516128 + 16384) / 32768 = 16.25 floors to 16
+        total = mae_model.dot_product([127] * PLANES, [127] * PLANES)
+        self.assertEqual(mae_model.logit_code(total, 15), 16)
+
+    def test_half_rounds_up(self):
+        self.assertEqual(mae_model.logit_code(3 << 14, 15), 2)
+        self.assertEqual(mae_model.logit_code(-(3 << 14), 15), -1)
+        self.assertEqual(mae_model.logit_code(-1, 1), 0)
+        self.assertEqual(mae_model.logit_code(-3, 1), -1)
+        self.assertEqual(mae_model.logit_code(-3, 0), -3)
+
+    def test_saturation(self):
+        self.assertEqual(mae_model.logit_code(524288, 0), 127)
+        self.assertEqual(mae_model.logit_code(-520192, 0), -128)
+        self.assertEqual(mae_model.logit_code(128 << 4, 4), 127)
+        self.assertEqual(mae_model.logit_code(-129 << 4, 4), -128)
+
+    def test_shift_range(self):
+        with self.assertRaises(ValueError):
+            mae_model.logit_code(0, 16)
+
+
+class Upsample(unittest.TestCase):
+
+    def test_constant_window(self):
+        for value in (0, 1, 77, 128, 255):
+            for edges in ((False,) * 4, (True,) * 4, (True, False, False, True)):
+                self.assertEqual(mae_model.upsample([value] * 100, *edges), [value] * 1024)
+
+    def test_left_and_right_clamp(self):
+        # halo column 0 at 200: x = 0 weighs it 3/8 and x = 1 weighs it 1/8, so 4832 >> 6 and 1632 >> 6
+        window = [200 if index % 10 == 0 else 0 for index in range(100)]
+        free = mae_model.upsample(window)
+        self.assertEqual(free[0:3], [75, 25, 0])
+        self.assertEqual(mae_model.upsample(window, left=True)[0:3], [0, 0, 0])
+
+        window = [200 if index % 10 == 9 else 0 for index in range(100)]
+        free = mae_model.upsample(window)
+        self.assertEqual(free[29:32], [0, 25, 75])
+        self.assertEqual(mae_model.upsample(window, right=True)[29:32], [0, 0, 0])
+
+    def test_corner_clamp(self):
+        window = [200 if index < 10 or index % 10 == 0 else 0 for index in range(100)]
+        free = mae_model.upsample(window)
+        self.assertEqual(free[0], (39 * 200 + 32) >> 6)
+        clamped = mae_model.upsample(window, left=True, top=True)
+        self.assertEqual(clamped[0], 0)
+        self.assertEqual(max(clamped), 0)
+
+    def test_halo_outside_frame_unused(self):
+        prototypes = mae_model.smooth_planes(16, 8, random.Random(7), noise=20)
+        records = [Record([(3 * k) % 23 - 11 for k in range(PLANES)], 0, 0, 63, 31),
+                   Record([(5 * k) % 19 - 9 for k in range(PLANES)], 10, 5, 1023, 1023)]
+        reference = mae_model.label_stream(2, 1, 6, 120, records, prototypes)
+        for seed in (1, 2, 3):
+            self.assertEqual(mae_model.label_stream(2, 1, 6, 120, records, prototypes, halo_seed=seed),
+                             reference)
+
+
+class Arbitration(unittest.TestCase):
+
+    def test_tie_keeps_earlier(self):
+        ids, probabilities = [1, 0], [128, 0]
+        mae_model.arbitrate(ids, probabilities, 2, [128, 128], [True, True])
+        self.assertEqual(ids, [1, 2])
+        mae_model.arbitrate(ids, probabilities, 3, [129, 128], [True, True])
+        self.assertEqual(ids, [3, 2])
+        self.assertEqual(probabilities, [129, 128])
+
+    def test_tie_in_frame(self):
+        # every logit is 0 and every probability 128; the third record's logit is 1, so 132 wins
+        prototypes = constant_frame(1, 1, 1)
+        one = [1] + [0] * (PLANES - 1)
+        records = [Record([0] * PLANES, 0, 0, 31, 31),
+                   Record([0] * PLANES, 0, 0, 31, 31),
+                   Record(one, 8, 8, 15, 15)]
+        ids = label_ids(mae_model.label_stream(1, 1, 0, 128, records, prototypes), 1, 0, 0)
+        for y in range(32):
+            for x in range(32):
+                self.assertEqual(ids[y][x], 3 if 8 <= x <= 15 and 8 <= y <= 15 else 1, (x, y))
+
+    def test_threshold_equality_passes(self):
+        prototypes = constant_frame(1, 1, 5)
+        records = [Record([0] * PLANES, 2, 3, 4, 5)]
+        passing = label_ids(mae_model.label_stream(1, 1, 3, 128, records, prototypes), 1, 0, 0)
+        failing = label_ids(mae_model.label_stream(1, 1, 3, 129, records, prototypes), 1, 0, 0)
+        self.assertEqual(sum(map(sum, passing)), 9)
+        self.assertEqual(passing[3][2], 1)
+        self.assertEqual(passing[5][4], 1)
+        self.assertEqual(sum(map(sum, failing)), 0)
+
+
+class Frames(unittest.TestCase):
+
+    def test_empty_frame(self):
+        records = [Record([0] * PLANES, 0, 0, 1023, 1023, present=False)]
+        beats = mae_model.label_stream(2, 1, 0, 0, records, constant_frame(2, 1, 0))
+        self.assertEqual(len(beats), 256)
+        self.assertTrue(all(word == 0 for word, _ in beats))
+        self.assertEqual([index for index, (_, last) in enumerate(beats) if last], [255])
+        self.assertEqual(mae_model.pass_count(2, 1, records), 0)
+        self.assertEqual(mae_model.instance_beats(records)[-1], (1023 << 30 | 1023 << 20, True))
+
+    def test_absent_record_keeps_index(self):
+        records = [Record([0] * PLANES, 0, 0, 63, 31, present=False),
+                   Record([0] * PLANES, 32, 0, 33, 0)]
+        beats = mae_model.label_stream(2, 1, 0, 0, records, constant_frame(2, 1, 0))
+        self.assertEqual(mae_model.pass_count(2, 1, records), 1)
+        self.assertEqual(beats[128], (0x0202, False))
+        self.assertEqual(sum(1 for word, _ in beats if word), 1)
+
+    def test_label_beat_layout(self):
+        # pixel (9, 2) is byte 1 of beat 4 * 2 + 1
+        records = [Record([0] * PLANES, 9, 2, 9, 2)]
+        beats = mae_model.label_stream(1, 1, 0, 0, records, constant_frame(1, 1, 0))
+        self.assertEqual([index for index, (word, _) in enumerate(beats) if word], [9])
+        self.assertEqual(beats[9][0], 0x0100)
+
+    def test_box_rules(self):
+        inverted = Record([0] * PLANES, 30, 40, 20, 50)
+        self.assertFalse(inverted.meets_tile(0, 1))
+        beyond = Record([0] * PLANES, 63, 63, 1023, 1023)
+        self.assertTrue(beyond.meets_tile(1, 1))
+        self.assertFalse(beyond.meets_tile(0, 1))
+
+    def test_record_beats(self):
+        record = Record(list(range(-16, 16)), 1, 2, 3, 4, class_id=5, score=6, present=True, reserved=0x7F)
+        words = record.beats()
+        self.assertEqual(words[0] & 0xFF, 0xF0)
+        self.assertEqual(words[3] >> 56, 15)
+        self.assertEqual(words[4], 1 | 2 << 10 | 3 << 20 | 4 << 30 | 5 << 40 | 6 << 48 | 1 << 56 | 0x7F << 57)
+        self.assertEqual(Record.from_beats(words), record)
+
+    def test_prototype_beat(self):
+        pixel = (-1,) + (0,) * 30 + (1,)
+        self.assertEqual(mae_model.pack_pixel(pixel), 1 << 248 | 0xFF)
+        self.assertEqual(mae_model.unpack_pixel(1 << 248 | 0xFF), pixel)
+
+
+class Vectors(unittest.TestCase):
+
+    def test_case_files_current(self):
+        directory = ROOT / "tests" / "cases"
+        for case in mae_model.all_cases():
+            files, _, _ = mae_model.case_files(case, "")
+            for name, text in files.items():
+                path = directory / name
+                self.assertTrue(path.is_file(), f"{path} missing, run python3 model/mae_model.py write")
+                expected = [line for line in text.splitlines() if not line.startswith("//")]
+                written = [line for line in path.read_text().splitlines() if not line.startswith("//")]
+                self.assertEqual(written, expected, f"{path} is stale, run python3 model/mae_model.py write")
+
+
+if __name__ == "__main__":
+    unittest.main()
