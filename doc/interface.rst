@@ -59,9 +59,9 @@ Each tile takes exactly one window of 100 beats, in raster order (beat ``b`` is 
 Windows follow each other with no gap or marker, in tile order, across frame boundaries. The stream also sends windows
 for tiles that no box meets. Beats at halo positions outside the frame must be sent and their values are never used.
 
-The engine holds one window that is being read and one that is being loaded. ``proto_ready`` falls once a window has
-been fully received while the previous window is still in use, and rises again when the tile that used the older window
-has issued its last pass.
+The engine holds one window that is being read and one that is being loaded. Once a window has been fully received
+while the previous window is still in use, the port takes at most two more beats into its input buffer and then holds
+``proto_ready`` low until the tile that used the older window has issued its last pass.
 
 Instance stream
 ---------------
@@ -191,8 +191,9 @@ beat is accepted after the transfer ends.
 Status. ``PENDING`` is 1 from a commit until its transfer to the core ends. ``READY`` is 1 while the core holds a committed
 configuration. ``BUSY`` is 1 from a frame's first record beat until its last label beat leaves. ``FRAMES`` counts frames
 whose last label beat has left, modulo 256, since the core's last reset. ``READY``, ``BUSY`` and ``FRAMES`` cross from the
-core and lag it by up to 8 ``ring_clk`` cycles. Software that changes the parameters between frames writes them, writes
-``COMMIT``, and sends the next list once ``PENDING`` reads 0.
+core and lag it by up to 8 ``ring_clk`` cycles. The core tracks up to 15 frames in flight for ``BUSY``. Software that changes the
+parameters between frames writes them, writes ``COMMIT``, and sends the next list once ``PENDING`` reads 0 and
+``READY`` reads 1. A reset of either domain clears ``PENDING``, and the resend that follows shows only in ``READY``.
 
 Reset
 -----
@@ -261,8 +262,9 @@ With all streams at full rate, each pass occupies the label tile for exactly 128
 no gap within a frame, across tile boundaries included, so a frame with ``P`` passes writes its label tiles for
 ``128*P`` cycles. A tile that no box meets still takes 128 cycles of drain, which overlaps the next tile's passes. Between
 frames the label writes pause while the next list is taken and its first tile is scanned. With ``N`` records in the
-next list, the pause from the last label-tile write of one frame to the first of the next is at most ``6*N + 32``
-cycles.
+next list, and a last tile in the current frame that some box meets, the pause from the last label-tile write of one
+frame to the first of the next is at most ``6*N + 32`` cycles. Each tile that no box meets at the end of a frame can
+add up to 128 cycles, the time its window takes to arrive at full rate.
 
 Latency
 -------

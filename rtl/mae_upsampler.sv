@@ -412,10 +412,12 @@ module mae_upsampler (
   logic [7:0] hit_next;
   logic       output_last_of_frame;
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      hit_next[i] = horizontal_tag.crop[i] & (horizontal_value[i] >= horizontal_tag.threshold);
-    end
+  logic [7:0] horizontal_crop;
+
+  assign horizontal_crop = horizontal_tag.crop;
+
+  for (genvar i = 0; i < 8; i++) begin : g_hit
+    assign hit_next[i] = horizontal_crop[i] & (horizontal_value[i] >= horizontal_tag.threshold);
   end
 
   always_ff @(posedge lanes_clk) begin
