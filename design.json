@@ -20,26 +20,78 @@
     "rtl/mae_config_sync.sv",
     "rtl/tisza_mae.sv"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "tisza_mae_tb",
-    "files": ["tb/tisza_mae_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/tisza_mae_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=edge",
+      "+test=empty",
+      "+test=gap",
+      "+test=config",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_both +verilator+rand+reset+2",
+      "+test=registers",
+      "+test=extreme"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mae_model.py",
-  "macros": ["fakeram7_64x256", "fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_instance_tile", "claimed": 128},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_instance_tile",
+    "claimed": 128
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -214,6 +214,9 @@ first edge that transfers   R5                               R3
 minimum time low            24 ``clk`` cycles                4 ``ring_clk`` cycles
 =========================== ================================ ===================================
 
+For the ring the table counts words taken at ``ring_in``. The reply to the word taken at E2 still leaves on
+``ring_out`` at E3, and ``ring_out_valid`` is low from E4 until the reply to the first word taken after reset.
+
 ``R0`` is the first edge that samples the pin high. A pin that changes close to an edge may be sampled one edge later,
 so a partner allows one more cycle at both ends. While a domain is in reset its ready and valid outputs are low, its
 inputs are ignored, and no transfer takes place. The minimum length of ``rst_n`` also covers four ``ring_clk`` cycles, so

@@ -418,17 +418,47 @@ module tisza_mae #(
     .frame_end        (frame_end)
   );
 
-  // logit latency: the earlier pixel of a window word is written 11 cycles after the read, the later one 12
+  // logit latency: the earlier pixel of a window word is written 11 cycles after the read, the later one 12.
+  // A reset within the window cancels the read, and the state before the first reset is arbitrary, so the
+  // check waits for 13 cycles out of reset.
   if (MULT_LANES == 32) begin : g_latency_check
     /* verilator lint_off TICKCOUNT */
     window_to_even_pixel : assert property (
-      @(posedge clk) disable iff (core_rst)
-      !$past(win_rd_en, 11) || (prob_wr_en && prob_wr_index == {$past(win_rd_addr, 11), 1'b0})
+      @(posedge clk) disable iff (core_rst || !rst_n)
+      !$past(win_rd_en, 11) ||
+        $past(core_rst, 1) ||
+        $past(core_rst, 2) ||
+        $past(core_rst, 3) ||
+        $past(core_rst, 4) ||
+        $past(core_rst, 5) ||
+        $past(core_rst, 6) ||
+        $past(core_rst, 7) ||
+        $past(core_rst, 8) ||
+        $past(core_rst, 9) ||
+        $past(core_rst, 10) ||
+        $past(core_rst, 11) ||
+        $past(core_rst, 12) ||
+        $past(core_rst, 13) ||
+        (prob_wr_en && prob_wr_index == {$past(win_rd_addr, 11), 1'b0})
     );
 
     window_to_odd_pixel : assert property (
-      @(posedge clk) disable iff (core_rst)
-      !$past(win_rd_en, 12) || (prob_wr_en && prob_wr_index == {$past(win_rd_addr, 12), 1'b1})
+      @(posedge clk) disable iff (core_rst || !rst_n)
+      !$past(win_rd_en, 12) ||
+        $past(core_rst, 1) ||
+        $past(core_rst, 2) ||
+        $past(core_rst, 3) ||
+        $past(core_rst, 4) ||
+        $past(core_rst, 5) ||
+        $past(core_rst, 6) ||
+        $past(core_rst, 7) ||
+        $past(core_rst, 8) ||
+        $past(core_rst, 9) ||
+        $past(core_rst, 10) ||
+        $past(core_rst, 11) ||
+        $past(core_rst, 12) ||
+        $past(core_rst, 13) ||
+        (prob_wr_en && prob_wr_index == {$past(win_rd_addr, 12), 1'b1})
     );
     /* verilator lint_on TICKCOUNT */
   end
