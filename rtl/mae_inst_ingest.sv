@@ -126,8 +126,14 @@ module mae_inst_ingest (
   assign record_count = record;
 
   always_ff @(posedge clk) begin
-    if (beat_valid_q && beat_index_q < LAST_COEF_BEAT) begin
-      coef_hold[64*beat_index_q[1:0] +: 64] <= beat_data_q;
+    if (beat_valid_q && beat_index_q == 3'd0) begin
+      coef_hold[63:0] <= beat_data_q;
+    end
+    if (beat_valid_q && beat_index_q == 3'd1) begin
+      coef_hold[127:64] <= beat_data_q;
+    end
+    if (beat_valid_q && beat_index_q == 3'd2) begin
+      coef_hold[191:128] <= beat_data_q;
     end
   end
 
