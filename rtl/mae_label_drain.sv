@@ -196,11 +196,21 @@ module mae_label_drain (
   always_ff @(posedge clk) begin
     if (skid_pop) begin
       label_data <= skid_data[skid_head];
-      label_last <= skid_last[skid_head];
+    end
+  end
+
+  logic label_last_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      label_last_q <= 1'b0;
+    end else if (skid_pop) begin
+      label_last_q <= skid_last[skid_head];
     end
   end
 
   assign label_valid = label_valid_q & ~rst_q;
+  assign label_last = label_last_q & ~rst_q;
   assign transfer = label_valid & label_ready;
 
   always_ff @(posedge clk) begin

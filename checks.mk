@@ -1,0 +1,114 @@
+# project checks beyond the sign-off command, with their outputs under build/checks
+
+FLOW_DIR ?= build/flow
+VT ?= LVT
+CHECKS_DIR := build/checks
+OPENROAD := openroad -exit -no_splash -no_init
+
+.PHONY: check-floorplan check-reset-x check-scan-shift check-vt check-clock check-scan-sample check-selftest
+
+floorplan_check = env CHECK_DB=$(1) $(OPENROAD) scripts/check_floorplan.tcl
+reset_check = python3 scripts/check_reset_x.py --rtl $(1) --out $(2)
+scan_check = python3 scripts/check_scan_shift.py --netlist $(1) --chains $(2) --top $(3) --out $(4) \
+  --models $(wildcard rtl/models/*.sv)
+vt_check = env CHECK_VT=$(1) CHECK_TOP=$(2) $(OPENROAD) scripts/check_vt.tcl
+clock_check = env CHECK_CLOCK_DB=$(1) FLOW_DIR=$(CHECKS_DIR) VT="$(VT)" $(OPENROAD) scripts/check_clock.tcl
+
+# floorplan and scan targets on the placed database and the flow's settings
+CHECK_DB ?= $(FLOW_DIR)/3_place.odb
+
+check-floorplan: $(CHECK_DB)
+	$(call floorplan_check,$(CHECK_DB))
+
+# four-state reset of the rtl from an unknown state
+check-reset-x:
+	$(call reset_check,rtl,$(CHECKS_DIR)/reset)
+
+# scan shift through every chain of the stitched netlist, the final one once it exists
+SCAN_CHAINS ?= $(FLOW_DIR)/3_place_chains.rpt
+SCAN_NETLIST ?= $(if $(wildcard $(FLOW_DIR)/6_final.v),$(FLOW_DIR)/6_final.v,$(CHECKS_DIR)/scan/3_place.v)
+
+check-scan-shift: $(SCAN_NETLIST)
+	$(call scan_check,$(SCAN_NETLIST),$(SCAN_CHAINS),tisza_mae,$(CHECKS_DIR)/scan/shift)
+
+$(CHECKS_DIR)/scan/3_place.v: $(FLOW_DIR)/3_place.odb
+	mkdir -p $(@D)
+	echo 'read_db $<; write_verilog $@.tmp' > $(@D)/write_netlist.tcl
+	$(OPENROAD) $(@D)/write_netlist.tcl
+	mv $@.tmp $@
+
+# SLVT share of the latest netlist or database
+VT_DESIGN ?= $(lastword $(wildcard $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/4_cts.odb \
+  $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/6_final.odb))
+
+check-vt:
+	$(call vt_check,$(VT_DESIGN),tisza_mae)
+
+# port registers against the mean clock arrival, on the clock tree stage
+CLOCK_DB ?= $(FLOW_DIR)/4_cts.odb
+
+check-clock:
+	$(call clock_check,$(CLOCK_DB))
+
+# The scan bench on a small netlist stitched here, for use before the flow's own netlist exists:
+# the configuration crossings, with two chains on clk and one on ring_clk.
+SAMPLE_DIR := $(CHECKS_DIR)/scan_sample
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+$(CHECKS_DIR)/lib/views.stamp:
+	mkdir -p $(@D)
+	python3 scripts/liberty_views.py $(@D) $(foreach group,AO INVBUF OA SIMPLE SEQ,\
+	  $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_LVT_SS_nldm_*)) > $@
+
+$(SAMPLE_DIR)/synth.v: rtl/mae_sync.sv rtl/mae_config_sync.sv $(CHECKS_DIR)/lib/views.stamp
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/synth.log -p "read_slang --top mae_config_sync --ignore-assertions $(filter %.sv,$^); \
+	  synth -flatten -top mae_config_sync; \
+	  dfflibmap -liberty $(foreach lib,$(file < $(CHECKS_DIR)/lib/views.stamp),$(if $(findstring _SEQ_,$(lib)),$(lib))) \
+	    -dont_use SDF* -dont_use ICG* -dont_use DFFHQx4*; \
+	  abc $(foreach lib,$(file < $(CHECKS_DIR)/lib/views.stamp),-liberty $(lib)) \
+	    -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG*; \
+	  opt_clean -purge; hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L; \
+	  add -input scan_en 1; add -input scan_in 3; add -output scan_out 3; write_verilog -noattr $@"
+
+$(SAMPLE_DIR)/stitched.v: $(SAMPLE_DIR)/synth.v scripts/check_scan_sample.tcl
+	SAMPLE_IN=$< SAMPLE_TOP=mae_config_sync SAMPLE_OUT=$(SAMPLE_DIR)/stitched SAMPLE_CHAINS="clk 2 ring_clk 1" \
+	  FLOW_DIR=$(CHECKS_DIR) VT=LVT $(OPENROAD) scripts/check_scan_sample.tcl > $(SAMPLE_DIR)/stitch.log
+
+check-scan-sample: $(SAMPLE_DIR)/stitched.v
+	$(call scan_check,$<,$(SAMPLE_DIR)/stitched_chains.rpt,mae_config_sync,$(SAMPLE_DIR)/shift)
+
+# every check fails on its own bad input from tests/cases, and says why
+CASES := $(CHECKS_DIR)/cases
+EXPECT = python3 scripts/check_expect.py $(CASES)
+
+$(CASES)/floorplan_faults.odb: $(FLOW_DIR)/3_place.odb tests/cases/floorplan_faults.tcl
+	mkdir -p $(@D)
+	CASE_IN=$< CASE_OUT=$@ $(OPENROAD) tests/cases/floorplan_faults.tcl > $(@D)/floorplan_faults.log
+
+$(CASES)/rtl_open_proto_ready: tests/cases/reset_x_open_proto_ready.patch $(wildcard rtl/*.sv rtl/*.svh rtl/models/*.sv)
+	rm -rf $@ && mkdir -p $@
+	cp -r rtl/. $@
+	patch -s -p2 -d $@ < $<
+
+$(CASES)/scan_short_chain.v: $(SAMPLE_DIR)/stitched.v tests/cases/scan_short_chain.tcl
+	mkdir -p $(@D)
+	CASE_IN=$(SAMPLE_DIR)/stitched.odb CASE_OUT=$@ $(OPENROAD) tests/cases/scan_short_chain.tcl > $(@D)/scan_short_chain.log
+
+# The case takes the flow's clock tree database when there is one and otherwise builds a tree of its own.
+$(CASES)/clock_late_port_register.odb: tests/cases/clock_late_port_register.tcl
+	mkdir -p $(@D)
+	CASE_IN=$(if $(wildcard $(CLOCK_DB)),$(CLOCK_DB),$(FLOW_DIR)/3_place.odb) CASE_OUT=$@ FLOW_DIR=$(CHECKS_DIR) VT="$(VT)" \
+	  NUM_THREADS=4 $(OPENROAD) tests/cases/clock_late_port_register.tcl > $(@D)/clock_late_port_register.log
+
+check-selftest: $(CASES)/floorplan_faults.odb $(CASES)/rtl_open_proto_ready $(CASES)/scan_short_chain.v \
+  $(CASES)/clock_late_port_register.odb check-scan-sample
+	@$(EXPECT) floorplan 'read pins do not face north' 'the pin order gives' 'shapes on M8' -- \
+	  $(call floorplan_check,$(CASES)/floorplan_faults.odb)
+	@$(EXPECT) reset-x 'proto_ready is x' -- $(call reset_check,$(CASES)/rtl_open_proto_ready,$(CASES)/reset)
+	@$(EXPECT) scan-shift 'chain 0 .*bits wrong from shift [0-9]+, pattern seen after [0-9]+ shifts' -- \
+	  $(call scan_check,$(CASES)/scan_short_chain.v,$(SAMPLE_DIR)/stitched_chains.rpt,mae_config_sync,$(CASES)/scan)
+	@$(EXPECT) vt 'SLVT is 50.0% of the cells' -- $(call vt_check,tests/cases/vt_slvt_heavy.v,vt_slvt_heavy)
+	@$(EXPECT) clock-without-tree 'no clock tree yet' -- $(call clock_check,$(FLOW_DIR)/3_place.odb)
+	@$(EXPECT) clock 'more than 30 ps from the mean' -- $(call clock_check,$(CASES)/clock_late_port_register.odb)
+	@echo "check-selftest: pass, every check failed on its bad input"
