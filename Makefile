@@ -4,7 +4,9 @@ MULT_LANES ?= 32
 VT ?= LVT
 FLOW_DIR ?= build/flow$(if $(filter-out 32,$(MULT_LANES)),_lanes$(MULT_LANES))
 
-export DESIGN NUM_THREADS MULT_LANES VT FLOW_DIR
+VIEWS_DIR ?= build/views$(if $(filter-out 32,$(MULT_LANES)),_lanes$(MULT_LANES))
+
+export DESIGN NUM_THREADS MULT_LANES VT FLOW_DIR VIEWS_DIR
 export TMPDIR := /tmp
 
 # openroad draws its layout pictures without a display
@@ -23,7 +25,7 @@ SETTINGS = -- NUM_THREADS=$(NUM_THREADS) MULT_LANES=$(MULT_LANES) VT="$(VT)" TOO
 STAMP = python3 scripts/stamp.py
 RUN = scripts/run_stage.sh $(FLOW_DIR)
 
-.PHONY: all synth floorplan place check-slices clean FORCE
+.PHONY: all synth floorplan place modes cts grt route final gds views check-slices clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -31,6 +33,13 @@ all: place
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
+modes: $(FLOW_DIR)/3_place_modes.rpt
+cts: $(FLOW_DIR)/4_cts.odb
+grt: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_2_route.odb
+final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+gds: $(FLOW_DIR)/6_final.gds
+views: $(VIEWS_DIR)/$(DESIGN).lef
 
 # synthesis
 $(FLOW_DIR)/1_synth.stamp: FORCE
@@ -41,7 +50,7 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
 
 # floorplan, pins, macros, taps and power grid
 FLOORPLAN := flow/setup.tcl flow/checks.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl \
-  flow/power_grid.tcl constraints/func.sdc constraints/crossings.sdc constraints/pin_order.txt
+  flow/power_grid.tcl flow/scan_swap.tcl constraints/func.sdc constraints/crossings.sdc constraints/pin_order.txt
 
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
 	@$(STAMP) $@ $< $(FLOORPLAN) $(KIT) $(SETTINGS)
@@ -50,7 +59,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp
 	$(RUN) 2_floorplan openroad -exit -no_splash -no_init flow/floorplan.tcl
 
 # byte slices, global placement, repair and detailed placement
-PLACE := flow/setup.tcl flow/checks.tcl flow/reports.tcl flow/slice_bands.tcl flow/slices.tcl flow/place.tcl \
+PLACE := flow/setup.tcl flow/checks.tcl flow/reports.tcl flow/slice_bands.tcl flow/slices.tcl flow/scan_stitch.tcl flow/place.tcl \
   constraints/func.sdc constraints/crossings.sdc
 
 $(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_floorplan.odb FORCE
@@ -58,6 +67,81 @@ $(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_floorplan.odb FORCE
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp
 	$(RUN) 3_place openroad -exit -no_splash -no_init flow/place.tcl
+
+# both modes' constraints on the scan netlist
+$(FLOW_DIR)/3_place_modes.stamp: $(FLOW_DIR)/3_place.odb FORCE
+	@$(STAMP) $@ $< flow/setup.tcl flow/checks.tcl flow/check_mode.tcl constraints/func.sdc constraints/shift.sdc \
+	  constraints/crossings.sdc $(KIT) $(SETTINGS)
+
+$(FLOW_DIR)/3_place_modes.rpt: $(FLOW_DIR)/3_place_modes.stamp
+	MODE=func $(RUN) 3_place_mode_func openroad -exit -no_splash -no_init flow/check_mode.tcl
+	MODE=shift $(RUN) 3_place_mode_shift openroad -exit -no_splash -no_init flow/check_mode.tcl
+	cat $(FLOW_DIR)/3_place_mode_func.rpt $(FLOW_DIR)/3_place_mode_shift.rpt > $@
+
+# clock trees, timing repair at ss and ff, detailed placement
+ROUTED := flow/corners.tcl flow/checks.tcl flow/reports.tcl flow/slice_bands.tcl constraints/func.sdc \
+  constraints/crossings.sdc
+CTS := $(ROUTED) flow/port_registers.tcl flow/cts.tcl
+
+$(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place_modes.rpt FORCE
+	@$(STAMP) $@ $< $(FLOW_DIR)/3_place_modes.rpt $(CTS) $(KIT) $(SETTINGS)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
+	$(RUN) 4_cts openroad -exit -no_splash -no_init flow/cts.tcl
+
+# global route on M2 to M7, repair, and a verdict before detailed routing
+$(FLOW_DIR)/5_1_grt.stamp: $(FLOW_DIR)/4_cts.odb FORCE
+	@$(STAMP) $@ $< $(ROUTED) flow/global_route.tcl $(KIT) $(SETTINGS)
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.stamp
+	$(RUN) 5_1_grt openroad -exit -no_splash -no_init flow/global_route.tcl
+
+# detailed route
+$(FLOW_DIR)/5_2_route.stamp: $(FLOW_DIR)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $< $(ROUTED) flow/detail_route.tcl $(KIT) $(SETTINGS)
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.stamp
+	$(RUN) 5_2_route openroad -exit -no_splash -no_init flow/detail_route.tcl
+
+# fill, final database, DEF, netlist and parasitics
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_2_route.odb FORCE
+	@$(STAMP) $@ $< $(ROUTED) flow/port_registers.tcl flow/final.tcl $(KIT) $(SETTINGS)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
+	$(RUN) 6_final openroad -exit -no_splash -no_init flow/final.tcl
+
+# GDS: the DEF merged with the kit's cells. The technology file names its LEFs relative to the
+# DEF's folder, and the macros, which have no GDS, stay empty cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+VT_TAGS := $(patsubst %VT,%,$(VT))
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_DIR)
+	GDS_ALLOW_EMPTY='fake(ram7|regfile)_.*' $(RUN) 6_gds klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(realpath $(FLOW_DIR))/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
+	  -rd out_file=$(FLOW_DIR)/6_gds.tmp.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py
+	! grep -n ERROR $(FLOW_DIR)/6_gds.log
+	mv $(FLOW_DIR)/6_gds.tmp.gds $@
+
+# hand-off views: LEF abstract, a timing model a corner, netlist, parasitics and constraints
+
+$(VIEWS_DIR)/views.stamp: $(FLOW_DIR)/6_final.odb FORCE
+	@$(STAMP) $@ $< flow/kit.tcl flow/checks.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc \
+	  constraints/crossings.sdc $(KIT) $(SETTINGS)
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/views.stamp
+	VIEW=abstract $(RUN) 7_view_abstract openroad -exit -no_splash -no_init flow/views.tcl
+	VIEW=shift $(RUN) 7_view_shift openroad -exit -no_splash -no_init flow/views.tcl
+	VIEW=ss $(RUN) 7_view_ss openroad -exit -no_splash -no_init flow/views.tcl
+	VIEW=ff $(RUN) 7_view_ff openroad -exit -no_splash -no_init flow/views.tcl
+	cp $(FLOW_DIR)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp $(FLOW_DIR)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
 
 # every prototype-path register in its column band, on any database
 SLICE_DB ?= $(FLOW_DIR)/3_place.odb
@@ -68,3 +152,7 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# project checks and continuous integration
+include checks.mk
+include ci.mk

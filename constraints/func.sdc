@@ -60,9 +60,17 @@ set_output_delay {*}$ring -min 0 $ring_out
 # resets and clock crossings
 source constraints/crossings.sdc
 
-# Once scan flops are in, the chains' last flops drive scan_out in this mode too, where nothing
-# samples it, so it is bounded rather than given a port budget. Before that it is tied low.
+# Once scan flops are in, scan_in reaches each chain's first SI and the chains' last flops drive
+# scan_out in this mode too, where the scan muxes are held and nothing samples the outputs, so
+# both are bounded rather than given a port budget. Before that scan_out is tied low.
 if {[llength [get_cells -quiet -filter {ref_name =~ SDF*} *]]} {
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set chain_clock [expr {$chain < 15 ? $core : $ring}]
+    set_input_delay {*}$chain_clock 0 [get_ports scan_in\[$chain\]]
+    set_output_delay {*}$chain_clock 0 [get_ports scan_out\[$chain\]]
+  }
+  set_max_delay 889 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  set_false_path -hold -from [get_ports {scan_in[*]}]
   set_max_delay 889 -ignore_clock_latency -to [get_ports {scan_out[*]}]
   set_false_path -hold -to [get_ports {scan_out[*]}]
 }

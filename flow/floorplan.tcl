@@ -47,6 +47,9 @@ puts $handle [format "utilization now %.1f%%, with %.0f%% growth %.1f%%" \
   [expr {100 * ($cell_area * $growth + $macro_area) / (($width - 2 * $margin) * ($height - 2 * $margin))}]]
 close $handle
 
+# scan flops, after the outline so that it stays as sized from synthesis
+source flow/scan_swap.tcl
+
 source flow/pins.tcl
 source flow/macros.tcl
 source flow/taps.tcl

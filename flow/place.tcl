@@ -21,11 +21,17 @@ insert_buffer -net scan_en -buffer_cell BUFx2_ASAP7_75t_$vt -buffer_name scan_en
 
 # global placement
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# scan chains by placement
+source flow/scan_stitch.tcl
 estimate_parasitics -placement
 
-# repair and legalize
+# repair and legalize; scan_en is left free meanwhile, because the repair leaves a net that case
+# analysis holds unbuffered, and it reaches every scan flop
+unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -repair_tns 100
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 global_connect

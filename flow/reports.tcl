@@ -9,6 +9,16 @@ proc report_stage {stage} {
   puts $handle [format "hold wns %.1f ps, tns %.1f ps, violating endpoints %d" \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
     [sta::endpoint_violation_count min]]
+  if {[llength [sta::scenes]] > 1} {
+    foreach name [sta::scenes] {
+      set scene [sta::find_scene $name]
+      foreach {check min_max} {setup max hold min} {
+        puts $handle [format "  %s %s wns %.1f ps, tns %.1f ps" $name $check \
+          [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]] \
+          [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]]
+      }
+    }
+  }
 
   set cell_area 0.0
   set macro_area 0.0
@@ -43,5 +53,12 @@ proc report_stage {stage} {
   report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {slew cap fanout} -digits 1
   report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+  sta::redirect_file_end
+
+  # excerpts for the run records: the worst setup and hold paths in full
+  file mkdir $flow_dir/reports
+  sta::redirect_file_begin $flow_dir/reports/${stage}_paths.rpt
+  report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout} -digits 1
   sta::redirect_file_end
 }
