@@ -42,19 +42,20 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 
-# The tester holds the functional inputs still while it shifts and does not strobe the
-# functional outputs. The inputs are still timed against the shift clock, because some flops
-# take a stream input straight on D, which a false path would leave unconstrained. The outputs
-# keep their delays but are not timed here.
+# The tester drives and strobes the stream and ring ports like the scan ports. With scan_en high
+# no flop takes them, so these paths end at the scan muxes and the output drivers.
 set stream_in [get_ports {proto_valid proto_data[*] inst_valid inst_data[*] inst_last label_ready}]
 set stream_out [get_ports {proto_ready inst_ready label_valid label_data[*] label_last}]
 set ring_in [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
-set_input_delay {*}$core 0 $stream_in
-set_output_delay {*}$core 0 $stream_out
-set_input_delay {*}$ring 0 $ring_in
-set_output_delay {*}$ring 0 $ring_out
-set_false_path -to [concat $stream_out $ring_out]
+set_input_delay {*}$core -max 4000 $stream_in
+set_input_delay {*}$core -min 0 $stream_in
+set_output_delay {*}$core -max 4000 $stream_out
+set_output_delay {*}$core -min 0 $stream_out
+set_input_delay {*}$ring -max 4000 $ring_in
+set_input_delay {*}$ring -min 0 $ring_in
+set_output_delay {*}$ring -max 4000 $ring_out
+set_output_delay {*}$ring -min 0 $ring_out
 
 # resets and clock crossings
 source constraints/crossings.sdc

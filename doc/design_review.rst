@@ -20,7 +20,7 @@ plusargs (``test=NAME``), and flow runs by their record in ``runs/``.
        and a drain cut mid-tile keeps ``label_valid`` high through reset.
      - high
      - Each unit's reset register is ORed into its clock-gate enables. Ready and valid outputs are ANDed with it.
-     - ``test=core_reset``; the four-state reset simulation
+     - ``test=core_reset``; ``make check-reset-x``
    * - R2
      - A frame with no passes never has a last pass, so the instance port never reopens.
      - high
@@ -38,18 +38,18 @@ plusargs (``test=NAME``), and flow runs by their record in ``runs/``.
        single moment at which it takes effect.
      - medium
      - Each pass carries a descriptor from issue. Frame parameters are copied at the frame's first record beat.
-     - ``test=back_to_back``
+     - ``test=config``, ``test=random``
    * - R5
      - Label writes pause at every frame boundary while the next list loads.
      - medium
      - The interface manual bounds the pause at ``6*N + 32`` cycles. The throughput figure is taken within a frame.
-     - ``test=full_frames``
+     - ``test=gap``
    * - R6
      - Ports keep handshaking during the synchronizer delay, and ring words right after reset are lost.
      - medium
      - The interface manual gives the reset interval of each domain in cycles from its pin, the minimum lengths and
        the ring's quiet time.
-     - ``test=core_reset``, ``test=ring_reset``, ``test=both_resets``
+     - ``test=core_reset``, ``test=ring_reset``, ``test=reset_both``
    * - R7
      - The later pixel of a window word reaches its operand register a cycle after the earlier one, so the logit
        latency is 12 cycles, not 11.
@@ -72,7 +72,7 @@ plusargs (``test=NAME``), and flow runs by their record in ``runs/``.
      - Round half up as ``(s + 2**(n-1)) >> n`` in 21 bits overflows at large shifts.
      - low
      - ``LOGIT_SHIFT`` is 0 to 15 and the rounding is ``(s >> n) + s[n-1]`` in 22 bits.
-     - ``test=extremes``; the model's own test
+     - ``test=extreme``; the model's own test
    * - S1
      - A ring reset during an instance list holds ``inst_ready`` low until the core has the configuration again, and
        the list can never finish.
@@ -86,13 +86,13 @@ plusargs (``test=NAME``), and flow runs by their record in ``runs/``.
      - high
      - The minimum ``rst_n`` length is 24 ``clk`` cycles, which covers four ``ring_clk`` cycles. The ring end is reset
        by the core reset seen through its own synchronizer, and resends after it.
-     - ``test=both_resets`` (reset placed in each cycle of a crossing)
+     - ``test=reset_both`` (reset placed in each cycle of a crossing)
    * - S3
      - Two register writes cross separately, so a frame can start with the new shift and the old threshold.
      - medium
      - ``CONTROL.COMMIT`` sends all three parameters as one set. ``STATUS.PENDING`` shows when the core holds it, and
        the interface manual states which frame first uses it.
-     - ``test=back_to_back``, ``test=registers``
+     - ``test=config``, ``test=registers``
    * - S4
      - The threshold comparison and the sigmoid table's rounding are undefined.
      - medium

@@ -171,3 +171,42 @@ Scan
 The block has full scan: sixteen chains, fifteen on ``clk`` and one on ``ring_clk``, stitched by placement after
 synthesis. No chain ends on the first stage of a synchronizer. The scan ports are in the RTL, outputs held low until the
 chains are stitched.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle with the long edges north and south. Utilization is counted as OpenROAD's
+``report_design_area`` counts it, standard cells and macros over the core area, without fill or decap, and the target
+is 54% on the routed database.
+
+The ten macros take 9,138 um2: five fakeram7_64x256 of 33.25 by 46.80 um, one fakeregfile_64x64 of 8.36 by 28.00 um and
+four fakeregfile_128x64 of 8.36 by 33.60 um. Synthesis gives 6,645 um2 of standard cells. Scan flops, taps, the clock
+tree and repair buffers add about a quarter, so the core is sized for ``(1.25 * 6,645 + 9,138) / 0.54 = 32,300 um2``.
+With a 2.16 um margin and rows of 0.54 um this gives a die of 261.36 by 130.68 um and a core of 257.04 by 126.36 um.
+The outline is fixed at RTL freeze from the first routed area.
+
+============================ ==============================================================================
+Region                       Contents
+============================ ==============================================================================
+north edge, west             ``proto_data`` byte 0 (west) to byte 31, then ``proto_valid``, ``proto_ready``
+north edge, east             instance stream, then label stream
+west, middle band            logit array in 32 byte-slice column bands of 5.66 um, ordered as the pins
+west, south band             window macros: low pair under slices 0 to 15, high pair under slices 16 to 31
+east                         ingest, sequencer, sigmoid, probability tile, upsampler, arbiter, drain
+east, north corner           label macros in a 2 by 2 block facing the arbiter, box memory beside them
+east, south corner           coefficient macro
+south edge, east             ring, clocks, resets and scan ports
+============================ ==============================================================================
+
+The window macros have all their pins on one edge, with the read pins at one end. Each pair is placed R180 and MX, so
+that both pin edges face one channel and the read pins face north towards the lanes. A channel is 18 um wide plus a 2 um
+halo on each side, because it must carry 512 read and 256 write nets. The west region is as wide as the window macro
+row and its channels, 181 um, which is wider than the prototype pins' share of the edge. The channels carry a soft
+placement blockage, so that repair buffers may still go there but logic does not crowd their mouths.
+
+The registers of the prototype path (read staging, operand, coefficient and product registers of each slice, and the
+first adder level of each slice pair) are fixed in their column band before global placement. A check on any database
+reports every such register outside its band.
+
+The power grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the block's supply pins. M8 and M9 are
+left to the chip, and signal routing stays on M2 to M7.
