@@ -262,8 +262,10 @@ Throughput and gaps
 -------------------
 
 With all streams at full rate, each pass occupies the label tile for exactly 128 cycles and passes follow each other with
-no gap within a frame, across tile boundaries included, so a frame with ``P`` passes writes its label tiles for
-``128*P`` cycles. A tile that no box meets still takes 128 cycles of drain, which overlaps the next tile's passes. Between
+no gap within a frame, across tile boundaries included, when every tile has at least two passes, so such a frame with
+``P`` passes writes its label tiles for ``128*P`` cycles. A tile is handed to the drain only after its last write, and
+the drain then needs about 140 cycles to release it. A one-pass tile that follows another one-pass tile therefore
+waits up to 12 cycles for its label tile, so that runs of one-pass tiles take 128 and 140 cycles in turn. A tile that no box meets still takes 128 cycles of drain, which overlaps the next tile's passes. Between
 frames the label writes pause while the next list is taken and its first tile is scanned. With ``N`` records in the
 next list, and a last tile in the current frame that some box meets, the pause from the last label-tile write of one
 frame to the first of the next is at most ``6*N + 32`` cycles. Each tile that no box meets at the end of a frame can
