@@ -68,7 +68,7 @@ $(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_floorplan.odb FORCE
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp
 	$(RUN) 3_place openroad -exit -no_splash -no_init flow/place.tcl
 
-# both modes' constraints on the scan netlist
+# both modes' constraints on the scan netlist; the tree and routing read the functional one only
 $(FLOW_DIR)/3_place_modes.stamp: $(FLOW_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ $< flow/setup.tcl flow/checks.tcl flow/check_mode.tcl constraints/func.sdc constraints/shift.sdc \
 	  constraints/crossings.sdc $(KIT) $(SETTINGS)
@@ -83,8 +83,8 @@ ROUTED := flow/corners.tcl flow/checks.tcl flow/reports.tcl flow/slice_bands.tcl
   constraints/crossings.sdc
 CTS := $(ROUTED) flow/port_registers.tcl flow/cts.tcl
 
-$(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place_modes.rpt FORCE
-	@$(STAMP) $@ $< $(FLOW_DIR)/3_place_modes.rpt $(CTS) $(KIT) $(SETTINGS)
+$(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(CTS) $(KIT) $(SETTINGS)
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
 	$(RUN) 4_cts openroad -exit -no_splash -no_init flow/cts.tcl

@@ -15,3 +15,19 @@ ci-function:
 
 ci-early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb --out $(CI_OUT)/early
+
+# full sign-off: the whole flow to GDS and views, the sign-off command, then the project's own checks
+.PHONY: signoff signoff-checks
+
+signoff: final views
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tisza_mae; \
+	  status=$$?; \
+	  $(MAKE) signoff-checks || status=1; \
+	  exit $$status
+
+signoff-checks:
+	$(MAKE) check-slices SLICE_DB=$(FLOW_DIR)/6_final.odb
+	$(MAKE) check-reset-x
+	$(MAKE) check-scan-shift SCAN_NETLIST=$(FLOW_DIR)/6_final.v
+	$(MAKE) check-vt VT_DESIGN=$(FLOW_DIR)/6_final.odb
+	$(MAKE) check-clock CLOCK_DB=$(FLOW_DIR)/6_final.odb

@@ -48,6 +48,7 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   set repaired [expr {[llength [$block getInsts]] - $before}]
   global_route -start_incremental
   detailed_placement
+  global_connect
   tee -variable routing {
     global_route -end_incremental -congestion_report_file $flow_dir/5_1_grt_congestion_repaired.rpt -verbose
   }
@@ -83,8 +84,8 @@ check_supplies $report
 if {[check_slices $::env(MULT_LANES) $flow_dir/5_1_grt_slices.rpt]} {
   error "slice registers outside their band, see $flow_dir/5_1_grt_slices.rpt"
 }
-save_image -width 1600 -display_option {Heat Maps/Routing Congestion true} \
-  -display_option {Shape Types/Routing/* false} -display_option {Nets/Power false} \
+save_image -width 1600 -display_option [list {Heat Maps/Routing Congestion} true] \
+  -display_option [list {Shape Types/Routing/*} false] -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} -display_option {Rows/* false} \
   -display_option {Instances/Physical/* false} $flow_dir/5_1_grt_congestion.png
 

@@ -141,6 +141,20 @@ foreach chain $chains {
   incr index
 }
 
+# buffer_ports put buffers of its own at scan_out, so the synthesized ones that the ties drove
+# now hang loose on both sides
+set loose 0
+foreach inst [$block getInsts] {
+  if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm A] getNet] eq "NULL"} {
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr loose
+    }
+  }
+}
+
 # input buffers for the scan ports, which buffer_ports left out while they drove nothing
 for {set index 0} {$index < 16} {incr index} {
   insert_buffer -net scan_in\[$index\] -buffer_cell BUFx2_ASAP7_75t_$vt \
@@ -149,7 +163,7 @@ for {set index 0} {$index < 16} {incr index} {
 
 # chain list, scan_in first; every stage inverts, because SI takes the previous QN
 set handle [open $flow_dir/3_place_chains.rpt w]
-puts $handle "chains: [llength $chains], flops: [llength $flops], every stage inverts (QN to SI)"
+puts $handle "chains: [llength $chains], flops: [llength $flops], every stage inverts (QN to SI), loose buffers removed $loose"
 set index 0
 foreach chain $chains {
   set name [lindex $chain 0]

@@ -21,16 +21,25 @@ Two faults were found and fixed on the way.
   left of the coefficient hold register becomes a shift, which is written back as a part-select with a negative base
   that Verilator fills with zeros, so coefficients 0 to 23 were lost. Three fixed part-selects replaced it.
 
-After the fix the mutants check passes its bars (2 of 2 items) in 123 s. Six mutants survive and each is taken up by a
-better test:
+After the fix the mutants check passes its bars (2 of 2 items) in 123 s with six survivors. The registers run then
+gained a check that releases frames at every offset of the status crossing and reads ``BUSY`` within the stated lag.
+The last mutants run (commit ``1664848``, 188 s) caught 28 of 30 in the whole draw (bar 26) and 17 of 20 in control
+logic (bar 14). The surviving mutants and what was found for each:
 
-=========== ====================================== ================================================
-Survivor    Place                                  Change
-=========== ====================================== ================================================
-2           ``mae_upsampler.sv:172``               label tile choice at a tile's first pass inverted
-10          ``mae_label_drain.sv:89``              ID macro read enable stuck on
-93          ``mae_config_sync.sv:161``             status capture condition stuck on
-99          ``mae_sequencer.sv:334``               box memory read enable reset value inverted
-102         ``mae_config_sync.sv:148``             status send condition inverted
-103         ``mae_config_sync.sv:95``              configuration hold load condition stuck on
-=========== ====================================== ================================================
+=========== ========================= ================================================ =====================================
+Survivor    Place                     Change                                           Outcome
+=========== ========================= ================================================ =====================================
+2           ``mae_upsampler.sv:172``  label tile choice flips                          labels unchanged; a waiting tile can
+                                                                                       start one cycle later, which the
+                                                                                       interface manual leaves open
+10          ``mae_label_drain.sv:89`` ID macro read enabled for an empty tile          unused read, data replaced by zeros
+93          ``mae_config_sync.sv:161`` status copied every ring cycle                  STATUS arrives sooner, within the
+                                                                                       stated lag of up to 8 cycles
+100         ``mae_sequencer.sv:334``  box memory read during reset                     unused read
+103         ``mae_config_sync.sv:148`` status hold enable inverted                     caught by ``test=registers``
+104         ``mae_config_sync.sv:95`` configuration hold reloads while in flight       needs a core clock slower than about
+                                                                                       1.7 ns to show; not reachable at 889 ps
+=========== ========================= ================================================ =====================================
+
+For survivors 10, 100 and 104 every port output was compared in every cycle of the twelve runs against the design
+without the mutant, and was identical. These stay listed as survivors.
