@@ -62,7 +62,7 @@ plusargs (``test=NAME``), and flow runs by their record in ``runs/``.
      - high
      - Window macros are flipped so that read pins face north, each pair faces one channel of at least 18 um plus
        halos, and M5 to M7 over the macros are left for escape.
-     - first global route, in ``runs/``
+     - ``runs/grt_first.rst``: overflow 0, congestion map
    * - R9
      - Clock insertion plus clock-to-output seemed to exceed the label budget.
      - none

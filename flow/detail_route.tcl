@@ -12,11 +12,8 @@ source $kit/setRC.tcl
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc $report
 
-# detailed route; M1 carries only the cells' own pins
-tee -variable routing {
-  detailed_route -output_drc $flow_dir/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-    -verbose 1
-}
+# detailed route on the layers set above; M1 carries only the cells' own pins
+tee -variable routing [list detailed_route -output_drc $flow_dir/5_2_route_drc.rpt -verbose 1]
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $routing] end]
 if {$violations eq ""} {
   error "detailed route: no violation count in the router's output"

@@ -28,10 +28,8 @@ proc overflow {log} {
 
 # global route; congestion is allowed so that a failed route still leaves its map
 set_global_routing_layer_adjustment M2-M7 0.25
-tee -variable routing {
-  global_route -congestion_iterations 100 -congestion_report_file $flow_dir/5_1_grt_congestion.rpt \
-    -allow_congestion -verbose
-}
+tee -variable routing [list global_route -congestion_iterations 100 \
+  -congestion_report_file $flow_dir/5_1_grt_congestion.rpt -allow_congestion -verbose]
 set first_overflow [overflow $routing]
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
@@ -49,9 +47,8 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   global_route -start_incremental
   detailed_placement
   global_connect
-  tee -variable routing {
-    global_route -end_incremental -congestion_report_file $flow_dir/5_1_grt_congestion_repaired.rpt -verbose
-  }
+  tee -variable routing [list global_route -end_incremental \
+    -congestion_report_file $flow_dir/5_1_grt_congestion_repaired.rpt -verbose]
   estimate_parasitics -global_routing
 }
 set final_overflow [overflow $routing]
@@ -84,10 +81,11 @@ check_supplies $report
 if {[check_slices $::env(MULT_LANES) $flow_dir/5_1_grt_slices.rpt]} {
   error "slice registers outside their band, see $flow_dir/5_1_grt_slices.rpt"
 }
-save_image -width 1600 -display_option [list {Heat Maps/Routing Congestion} true] \
+save_image -width 1000 -display_option [list {Heat Maps/Routing Congestion} true] \
   -display_option [list {Shape Types/Routing/*} false] -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} -display_option {Rows/* false} \
-  -display_option {Instances/Physical/* false} $flow_dir/5_1_grt_congestion.png
+  -display_option {Instances/StdCells/* false} -display_option {Instances/Physical/* false} \
+  $flow_dir/5_1_grt_congestion.png
 
 # Detailed routing takes most of the run, so it starts only from a clean global route that is
 # close to timing.
