@@ -7,15 +7,47 @@ box meets it, the engine forms 100 logits as 32-term dot products, maps them thr
 bilinearly by four, crops to the box, thresholds, and arbitrates every pixel against the stored label. The block is
 hardened flat as `tisza_mae` on ASAP7 at 1.125 GHz (889 ps) at SS, with ten SRAM macros.
 
-![placed layout](runs/place_first.png)
+![placed layout with scan flops](runs/place_scan.png)
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from the runs named, at the commit given; `runs/` has their records. The block is not signed off: it
+has not been routed yet, and no full sign-off run has been made.
+
+| Target | Requirement | Measured | Run, commit |
+|---|---|---|---|
+| throughput | 128 cycles per instance-tile | 128 | bench `test=workload`, `1664848` |
+| bit-exact to the model | every label beat | 12 of 12 bench runs pass | `signoff --only bench`, `1664848` |
+| logit latency | at most 13 cycles | 12 (assertion in every run) | bench, `1664848` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants`, `1664848` |
+| size | about 50,000 cells | 54,081 synthesized, 57,945 placed, 67,412 after clock tree and hold repair | synth_lanes `96c9462`, place_scan `1ddb2a1`, grt_first `3fb24df` |
+| setup at SS, 889 ps | met, 5% OCV, 27 ps uncertainty | +77.4 ps placed (ideal clocks); +2.8 ps after global route | place_scan, grt_first |
+| hold at FF | met | +12.0 ps after global route | grt_first |
+| utilization | 54% | 50.7% placed, 53.3% after global route | place_scan, grt_first |
+| routing overflow | none | 0 at global route | grt_first |
+| SLVT share | at most 35% | 0% | `make check-vt`, `1ddb2a1` |
+| byte slices | every slice register in its band | 0 of 1,808 outside, placed and global-routed | place_scan, grt_first |
+| scan | 16 chains, 15 on `clk` | 16 chains, shift passes through all | `make check-scan-shift`, placed netlist, `edfb7d9` |
+| reset, four-state | no control output unknown | pass | `make check-reset-x`, `edfb7d9` |
+| constraints, early sign-off | pass | lock, placement, constrained, exceptions, sdc pass in both modes | `make ci`, `1ddb2a1` |
+| detailed routing, DRC, LVS, IR drop, power, sign-off timing | met | not run yet | |
 
 ## Status
 
-STATUS_TEXT
+Closed: specification, interface manual and review table; reference model; the RTL of every unit; the
+self-checking bench with twelve runs; constraints for both modes; the flow through global routing with scan, clock
+tree and byte-slice placement; the project's own checks; CI (`make ci`, about 12 minutes in a clean clone).
+
+Open, listed in `signoff/pending`:
+
+- Detailed routing, fill, GDS, hand-off views and the full `signoff run` in both modes. The scripts exist; detailed
+  routing has not yet completed a run (`runs/grt_first.rst`).
+- Hold repair adds about 7,700 buffers because clock-gate pins sit about 230 ps ahead of the flop leaves and the label
+  macros about 110 ps behind them. The clock script is to balance them.
+- Runs of one-pass tiles take 128 and 140 cycles in turn, because a label tile goes to the drain only after its last
+  write. Tiles with two or more passes, as in the workload, run at 128.
+- Coverage is not yet in CI.
+- Five mutants survive with reasons in `runs/bench_mutants.rst`.
 
 ## Layout of the repository
 
