@@ -30,7 +30,8 @@ has not been routed yet, and no full sign-off run has been made.
 | scan | 16 chains, 15 on `clk` | 16 chains, shift passes through all | `make check-scan-shift`, placed netlist, `edfb7d9` |
 | reset, four-state | no control output unknown | pass | `make check-reset-x`, `edfb7d9` |
 | constraints, early sign-off | pass | lock, placement, constrained, exceptions, sdc pass in both modes | `make ci`, `1ddb2a1` |
-| detailed routing, DRC, LVS, IR drop, power, sign-off timing | met | not run yet | |
+| detailed routing | no violations, timing met | 0 router violations; setup +14.9 ps at SS; hold -6.5 ps at FF on 21 window-macro inputs | route_first, `53c2db5` |
+| DRC, LVS, IR drop, power, sign-off timing | met | not run yet | |
 
 ## Status
 
@@ -40,8 +41,8 @@ tree and byte-slice placement; the project's own checks; CI (`make ci`, about 12
 
 Open, listed in `signoff/pending`:
 
-- Detailed routing, fill, GDS, hand-off views and the full `signoff run` in both modes. The scripts exist; detailed
-  routing has not yet completed a run (`runs/grt_first.rst`).
+- The full `signoff run` in both modes. Detailed routing, fill, GDS and views have run once (`runs/route_first.rst`),
+  with 21 hold misses of up to 6.5 ps at FF on window-macro inputs still to be fixed by a post-route ECO.
 - Hold repair adds about 7,700 buffers because clock-gate pins sit about 230 ps ahead of the flop leaves and the label
   macros about 110 ps behind them. The clock script is to balance them.
 - Runs of one-pass tiles take 128 and 140 cycles in turn, because a label tile goes to the drain only after its last
