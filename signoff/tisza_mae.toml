@@ -1,9 +1,13 @@
 include = "signoff/tisza_mae.limits.toml"
 design = "design.json"
 
+# the database to judge; -D odb=... points the logic checks at an earlier stage while working
+[vars]
+odb = "build/flow/6_final.odb"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+odb = "$odb"
 gds = "build/flow/6_final.gds"
 
 [[macro]]
@@ -51,3 +55,48 @@ name = "ring_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Scan flops replace the plain ones and are stitched into 16 chains after placement; the RTL
+# declares the scan ports with scan_out tied low. Functional mode holds scan_en at 0, which also
+# holds the clock gates' test enables.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+# Clock-domain crossings (specification, Clocks and resets). The configuration and status sets
+# cross by a toggle handshake: each request and acknowledge enters a two-stage mae_sync, and the
+# held set is taken only on the synchronized request.
+[[crossing]]
+scheme = "synchroniser"
+from = ["config_sync.config_req", "config_sync.config_ack", "config_sync.status_req", "config_sync.status_ack"]
+reason = "toggle request and acknowledge of the configuration and status handshakes, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["config_sync.config_hold"]
+to = ["config_sync.cfg_shift", "config_sync.cfg_threshold", "config_sync.cfg_tiles_x", "config_sync.cfg_tiles_y"]
+reason = "the committed set is held in ring_clk while the request is open and taken in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["config_sync.status_hold"]
+to = ["config_sync.status_busy", "config_sync.status_frames", "config_sync.status_ready"]
+reason = "the status set is held in clk while the request is open and taken in ring_clk on the synchronized request"
+
+# Each reset input is asynchronous to both clocks and enters a two-stage synchronizer in each
+# domain.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset_sync.sync_q", "core_reset_on_ring_sync.sync_q"]
+modes = ["func"]
+reason = "core reset, synchronized into clk and into ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["ring_reset_sync.sync_q", "ring_reset_on_core_sync.sync_q"]
+modes = ["func"]
+reason = "ring reset, synchronized into ring_clk and into clk"
