@@ -8,10 +8,11 @@ foreach lib [concat $cell_libs $macro_libs] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
-# rtl, with unpacked arrays kept as registers that carry their own names
+# rtl; unpacked arrays become memories that memory_map turns into flops named by entry, as the
+# rtl indexes them
 set includes [lmap dir $::env(RTL_INC) {string cat -I $dir}]
 set blackboxes [concat {*}[lmap name $macro_names {list --blackboxed-module $name}]]
-read_slang --top $top -G MULT_LANES=$::env(MULT_LANES) --ignore-assertions --no-implicit-memories \
+read_slang --top $top -G MULT_LANES=$::env(MULT_LANES) --ignore-assertions \
   {*}$includes {*}$blackboxes {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 

@@ -1,14 +1,16 @@
 include = "signoff/tisza_mae.limits.toml"
 design = "design.json"
 
-# the database to judge; -D odb=... points the logic checks at an earlier stage while working
+# the flow's folder and the stage to judge; -D flow=... -D stage=2_floorplan points the logic
+# checks at another run or an earlier stage while working
 [vars]
-odb = "build/flow/6_final.odb"
+flow = "build/flow"
+stage = "6_final"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "$odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
