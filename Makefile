@@ -25,7 +25,7 @@ SETTINGS = -- NUM_THREADS=$(NUM_THREADS) MULT_LANES=$(MULT_LANES) VT="$(VT)" TOO
 STAMP = python3 scripts/stamp.py
 RUN = scripts/run_stage.sh $(FLOW_DIR)
 
-.PHONY: all synth floorplan place modes cts grt route final gds views check-slices clean FORCE
+.PHONY: all synth floorplan place modes cts grt route eco final gds views check-slices clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -37,6 +37,7 @@ modes: $(FLOW_DIR)/3_place_modes.rpt
 cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 gds: $(FLOW_DIR)/6_final.gds
 views: $(VIEWS_DIR)/$(DESIGN).lef
@@ -81,7 +82,7 @@ $(FLOW_DIR)/3_place_modes.rpt: $(FLOW_DIR)/3_place_modes.stamp
 # clock trees, timing repair at ss and ff, detailed placement
 ROUTED := flow/corners.tcl flow/checks.tcl flow/reports.tcl flow/slice_bands.tcl constraints/func.sdc \
   constraints/crossings.sdc
-CTS := $(ROUTED) flow/port_registers.tcl flow/cts.tcl
+CTS := $(ROUTED) flow/port_registers.tcl flow/scan_order.tcl flow/cts.tcl
 
 $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ $< $(CTS) $(KIT) $(SETTINGS)
@@ -103,8 +104,15 @@ $(FLOW_DIR)/5_2_route.stamp: $(FLOW_DIR)/5_1_grt.odb FORCE
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.stamp
 	$(RUN) 5_2_route openroad -exit -no_splash -no_init flow/detail_route.tcl
 
+# post-route timing ECO with extracted parasitics; a copy where the routed database meets timing
+$(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/5_2_route.odb FORCE
+	@$(STAMP) $@ $< $(ROUTED) flow/route_eco.tcl $(KIT) $(SETTINGS)
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp
+	$(RUN) 5_3_eco openroad -exit -no_splash -no_init flow/route_eco.tcl
+
 # fill, final database, DEF, netlist and parasitics
-$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_2_route.odb FORCE
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE
 	@$(STAMP) $@ $< $(ROUTED) flow/port_registers.tcl flow/final.tcl $(KIT) $(SETTINGS)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp

@@ -22,3 +22,39 @@ foreach lib [concat $cell_libs $macro_libs] {
 foreach lib [concat $fast_cell_libs $macro_libs] {
   read_liberty -corner ff $lib
 }
+
+# Hold repair works on estimated wires, and extraction took up to 18 ps of hold from the window
+# macros' inputs (runs/route_first.rst). The flow gives the macros' clock pins a hold uncertainty
+# larger than the SDC's by this much, so repair leaves that room at their inputs alone. Sign-off
+# reads the SDC without it.
+set macro_hold_extra 20
+
+proc set_macro_hold_margin {extra} {
+  set sdc_hold 8
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "set_macro_hold_margin: no macro clock pins"
+  }
+  set_clock_uncertainty -hold [expr {$sdc_hold + $extra}] $pins
+  return [llength $pins]
+}
+
+# The platform bars every *xp* cell, the hold buffers HB1xp67 to HB4xp67 among them; hold repair
+# may use them.
+proc free_hold_cells {} {
+  set cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  if {[llength $cells] == 0} {
+    error "free_hold_cells: no HB cells in the libraries"
+  }
+  unset_dont_use $cells
+}

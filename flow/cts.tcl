@@ -2,6 +2,7 @@ source flow/corners.tcl
 source flow/reports.tcl
 source flow/slice_bands.tcl
 source flow/port_registers.tcl
+source flow/scan_order.tcl
 
 set report $flow_dir/4_cts_checks.rpt
 file delete $report
@@ -11,6 +12,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 source $kit/setRC.tcl
 set_dont_use $dont_use
+free_hold_cells
 
 # The platform estimates clock wires at 51 ohm/um, but the tree is routed on M4 to M7, and M5
 # has 19.
@@ -50,20 +52,29 @@ clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets 
   -root_buf $tree_buffer
 set_propagated_clock [all_clocks]
 
-# Each macro hangs on the register tree as a leaf of its own: a buffer beside its clock pins,
-# driven from the net above the nearest ungated flop's leaf buffer, so that it is clocked like
-# its neighbours and adds no load to their leaf.
-set macro_leaves [dict create]
-foreach entry $macro_clocks {
-  lassign $entry name pin clock
-  dict lappend macro_leaves [list $name $clock] $pin
+# Each macro clock pin hangs on the register tree as a leaf of its own: a buffer beside the pin,
+# driven from the tree net three levels above the nearest ungated flop's leaf buffer. A pin loads
+# 25 fF; one buffer for a macro's two pins under the leaf's parent clocked a label macro at
+# 508 ps at SS, about 40 ps after its neighbours. From three levels up the macros come at 385 to
+# 426 ps, among the gated flops that read them (364 to 424 ps). Paths into the macros had 100 ps
+# of setup slack and paths out of them 400 ps (runs/cts_macro_leaves.rst).
+set macro_levels [expr {[info exists ::env(MACRO_CLOCK_LEVELS)] ? $::env(MACRO_CLOCK_LEVELS) : 3}]
+proc tree_net_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      error "cts: no tree buffer drives [$net getName]"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
 }
 set joined {}
 set index 0
-dict for {key pins} $macro_leaves {
-  lassign $key name clock
+foreach entry $macro_clocks {
+  lassign $entry name pin clock
   set inst [$block findInst $name]
-  set pin_box [[$inst findITerm [lindex $pins 0]] getBBox]
+  set pin_box [[$inst findITerm $pin] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best {}
@@ -81,30 +92,27 @@ dict for {key pins} $macro_leaves {
   if {$best eq ""} {
     error "cts: no ungated $clock flop near $name"
   }
-  set leaf_buffer [[[[lindex $best 1] findITerm CLK] getNet] getFirstOutput]
-  if {$leaf_buffer eq "NULL"} {
-    error "cts: [[lindex $best 1] getName] has no leaf buffer"
-  }
-  set parent [[[$leaf_buffer getInst] findITerm A] getNet]
+  set parent [tree_net_above [[[lindex $best 1] findITerm CLK] getNet] $macro_levels]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] macro_clock_buffer_$index]
   set leaf [odb::dbNet_create $block macro_clock_$index]
   $leaf setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $leaf
-  foreach pin $pins {
-    [$inst findITerm $pin] connect $leaf
-  }
+  [$inst findITerm $pin] connect $leaf
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  lappend joined [format "%s (%s) under %s, beside %s" $name [join $pins {, }] [$parent getName] \
-    [[lindex $best 1] getName]]
+  lappend joined [format "%s/%s under %s, beside %s" $name $pin [$parent getName] [[lindex $best 1] getName]]
   incr index
 }
 detailed_placement
 
+# scan chains taken leaf by leaf, so that fewer QN to SI hops cross leaves and need hold delay
+set scan_hops [order_chains_by_leaf 16 $flow_dir/4_cts_chains.rpt]
+
 # timing with the built tree: port budgets now count from the mean clock arrival
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc $report
+set macro_clock_pins [set_macro_hold_margin $macro_hold_extra]
 estimate_parasitics -placement
 sta::redirect_file_begin $flow_dir/4_cts_skew.rpt
 report_clock_skew -setup
@@ -133,7 +141,8 @@ estimate_parasitics -placement
 # reports and checks
 report_stage 4_cts
 set handle [open $flow_dir/4_cts_summary.rpt a]
-puts $handle "cells added by setup repair [expr {$after_setup - $before}], by hold repair [expr {$after_hold - $after_setup}] (margin $hold_margin ps)"
+puts $handle "cells added by setup repair [expr {$after_setup - $before}], by hold repair [expr {$after_hold - $after_setup}] (margin $hold_margin ps, $macro_hold_extra ps more at $macro_clock_pins macro clock pins)"
+puts $handle "scan hops between clock leaves [lindex $scan_hops 0] before ordering, [lindex $scan_hops 1] after"
 foreach line $joined {
   puts $handle "macro clock $line"
 }

@@ -4,7 +4,7 @@ source flow/reports.tcl
 set report $flow_dir/6_final_checks.rpt
 file delete $report
 
-read_db $flow_dir/5_2_route.odb
+read_db $flow_dir/5_3_eco.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 source $kit/setRC.tcl

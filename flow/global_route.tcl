@@ -10,8 +10,10 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 source $kit/setRC.tcl
 set_dont_use $dont_use
+free_hold_cells
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc $report
+set_macro_hold_margin $macro_hold_extra
 
 # the total of the router's final congestion table
 proc overflow {log} {
