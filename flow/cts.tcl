@@ -53,11 +53,13 @@ clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets 
 set_propagated_clock [all_clocks]
 
 # Each macro clock pin hangs on the register tree as a leaf of its own: a buffer beside the pin,
-# driven from the tree net three levels above the nearest ungated flop's leaf buffer. A pin loads
-# 25 fF; one buffer for a macro's two pins under the leaf's parent clocked a label macro at
-# 508 ps at SS, about 40 ps after its neighbours. From three levels up the macros come at 385 to
-# 426 ps, among the gated flops that read them (364 to 424 ps). Paths into the macros had 100 ps
-# of setup slack and paths out of them 400 ps (runs/cts_macro_leaves.rst).
+# fed by a tap beside the tree buffer three levels above the nearest ungated flop's leaf. A pin
+# loads 25 fF; one buffer for a macro's two pins under the leaf's parent clocked a label macro at
+# 508 ps at SS, about 40 ps after its neighbours, and buffers hung straight on the upper nets
+# loaded them so that port registers strayed 68 ps from the mean arrival. With the taps the
+# macros come at 392 to 422 ps, among the gated flops that read them (364 to 384 ps), and the
+# port registers stay within 28 ps. Paths into the macros had 100 ps of setup slack and paths
+# out of them 400 ps (runs/cts_macro_leaves.rst).
 set macro_levels [expr {[info exists ::env(MACRO_CLOCK_LEVELS)] ? $::env(MACRO_CLOCK_LEVELS) : 3}]
 proc tree_net_above {net levels} {
   for {set level 0} {$level < $levels} {incr level} {
@@ -93,10 +95,20 @@ foreach entry $macro_clocks {
     error "cts: no ungated $clock flop near $name"
   }
   set parent [tree_net_above [[[lindex $best 1] findITerm CLK] getNet] $macro_levels]
+  # a tap beside the tree buffer that drives the parent net, so that the long wire to the macro
+  # loads the tap and not the tree above the flops
+  lassign [[[$parent getFirstOutput] getInst] getLocation] tap_x tap_y
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] macro_clock_tap_$index]
+  set trunk [odb::dbNet_create $block macro_clock_trunk_$index]
+  $trunk setSigType CLOCK
+  [$tap findITerm A] connect $parent
+  [$tap findITerm Y] connect $trunk
+  $tap setLocation $tap_x $tap_y
+  $tap setPlacementStatus PLACED
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] macro_clock_buffer_$index]
   set leaf [odb::dbNet_create $block macro_clock_$index]
   $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect $trunk
   [$buffer findITerm Y] connect $leaf
   [$inst findITerm $pin] connect $leaf
   $buffer setLocation $x $y

@@ -16,6 +16,8 @@ one buffer a macro, leaf's parent     f546013  -0.6      +9.8       63,886   4,6
 one buffer a pin, two levels up       b6ded70  +3.9      +11.5      64,134   4,928
 one buffer a pin, three levels up     b6ded70  +4.9      +10.0      63,688   4,482
 the same, chains ordered by leaf      b6ded70  +7.0      +10.0      61,820   2,613
+the same, each through a tap at the   8195c28  +1.3      +11.4      61,649   2,427
+  upper tree buffer
 ===================================== ======== ========= ========== ======== =================
 
 The first two rows used the netlist before runs/synth_names.rst, the last two the one after;
@@ -51,4 +53,12 @@ stitched by placement before the tree exists, so neighbours in a chain sat on di
 leaf once the tree is built (the leaves in the order the chain first reaches them, the flops of
 a leaf in placement order, a synchronizer's first stage directly ahead of its second), which
 leaves 1,109 hops between leaves (``4_cts_chains.rpt``) and cut hold repair to 2,613 cells, 42%
-fewer, with setup 2 ps better. The flow keeps the last row.
+fewer, with setup 2 ps better.
+
+The port registers (``4_cts_ports.rpt``, registers on stream and ring port paths against the
+mean clock arrival, limit 30 ps) showed the cost of hanging the macro buffers straight on upper
+tree nets: their long wires slowed those nets, and 286 of 779 port registers strayed up to
+68.4 ps from the mean (worst 20.5 ps in the first scheme). In the last row each macro buffer is
+fed by a tap buffer placed beside the tree buffer that drives the upper net, so the long wire
+loads the tap: the port registers are within 27.3 ps, macro clocks arrive at 392 to 422 ps, and
+hold repair is 2,427 cells. The flow keeps the last row.
