@@ -79,16 +79,17 @@ $(FLOW_DIR)/3_place_modes.rpt: $(FLOW_DIR)/3_place_modes.stamp
 	MODE=shift $(RUN) 3_place_mode_shift openroad -exit -no_splash -no_init flow/check_mode.tcl
 	cat $(FLOW_DIR)/3_place_mode_func.rpt $(FLOW_DIR)/3_place_mode_shift.rpt > $@
 
-# clock trees, timing repair at ss and ff, detailed placement
+# clock trees, timing repair at ss and ff, detailed placement, then scan-shift hold repair
 ROUTED := flow/corners.tcl flow/checks.tcl flow/reports.tcl flow/slice_bands.tcl constraints/func.sdc \
   constraints/crossings.sdc
-CTS := $(ROUTED) flow/port_registers.tcl flow/scan_order.tcl flow/cts.tcl
+CTS := $(ROUTED) flow/port_registers.tcl flow/scan_order.tcl flow/cts.tcl flow/cts_shift.tcl constraints/shift.sdc
 
 $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ $< $(CTS) $(KIT) $(SETTINGS)
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
 	$(RUN) 4_cts openroad -exit -no_splash -no_init flow/cts.tcl
+	$(RUN) 4_cts_shift openroad -exit -no_splash -no_init flow/cts_shift.tcl
 
 # global route on M2 to M7, repair, and a verdict before detailed routing
 $(FLOW_DIR)/5_1_grt.stamp: $(FLOW_DIR)/4_cts.odb FORCE

@@ -12,7 +12,7 @@ reset_check = python3 scripts/check_reset_x.py --rtl $(1) --out $(2)
 scan_check = python3 scripts/check_scan_shift.py --netlist $(1) --chains $(2) --top $(3) --out $(4) \
   --models $(wildcard rtl/models/*.sv)
 vt_check = env CHECK_VT=$(1) CHECK_TOP=$(2) $(OPENROAD) scripts/check_vt.tcl
-clock_check = env CHECK_CLOCK_DB=$(1) FLOW_DIR=$(CHECKS_DIR) VT="$(VT)" $(OPENROAD) scripts/check_clock.tcl
+clock_check = env CHECK_CLOCK_DB=$(1) CHECK_CLOCK_SPEF=$(2) FLOW_DIR=$(CHECKS_DIR) VT="$(VT)" $(OPENROAD) scripts/check_clock.tcl
 
 # floorplan and scan targets on the placed database and the flow's settings
 CHECK_DB ?= $(FLOW_DIR)/3_place.odb
@@ -47,8 +47,10 @@ check-vt:
 # port registers against the mean clock arrival, on the clock tree stage
 CLOCK_DB ?= $(FLOW_DIR)/4_cts.odb
 
+CLOCK_SPEF ?=
+
 check-clock:
-	$(call clock_check,$(CLOCK_DB))
+	$(call clock_check,$(CLOCK_DB),$(CLOCK_SPEF))
 
 # The scan bench on a small netlist stitched here, for use before the flow's own netlist exists:
 # the configuration crossings, with two chains on clk and one on ring_clk.

@@ -30,4 +30,4 @@ signoff-checks:
 	$(MAKE) check-reset-x
 	$(MAKE) check-scan-shift SCAN_NETLIST=$(FLOW_DIR)/6_final.v
 	$(MAKE) check-vt VT_DESIGN=$(FLOW_DIR)/6_final.odb
-	$(MAKE) check-clock CLOCK_DB=$(FLOW_DIR)/6_final.odb
+	$(MAKE) check-clock CLOCK_DB=$(FLOW_DIR)/6_final.odb CLOCK_SPEF=$(FLOW_DIR)/6_final.spef

@@ -180,10 +180,12 @@ The die is a 2:1 rectangle with the long edges north and south. Utilization is c
 is 54% on the routed database.
 
 The ten macros take 9,138 um2: five fakeram7_64x256 of 33.25 by 46.80 um, one fakeregfile_64x64 of 8.36 by 28.00 um and
-four fakeregfile_128x64 of 8.36 by 33.60 um. Synthesis gives 6,645 um2 of standard cells. Scan flops, taps, the clock
-tree and repair buffers add about a quarter, so the core is sized for ``(1.25 * 6,645 + 9,138) / 0.54 = 32,300 um2``.
-With a 2.16 um margin and rows of 0.54 um this gives a die of 261.36 by 130.68 um and a core of 257.04 by 126.36 um.
-The outline is fixed at RTL freeze from the first routed area.
+four fakeregfile_128x64 of 8.36 by 33.60 um. Synthesis gives 6,634 um2 of standard cells. Scan flops, taps, the clock
+tree and repair buffers added 18% to that in the first routed run on the frozen RTL (7,832 um2 of cells and taps after
+global routing, on a die of 261.36 by 130.68 um sized for 25%), so the core is sized for
+``(1.18 * 6,634 + 9,138) / 0.54 = 31,400 um2``. With a 2.16 um margin and rows of 0.54 um this gives a die of 258.12 by
+129.06 um (33,313 um2) and a core of 253.80 by 124.74 um. The flow derives the outline from the synthesized area with
+these factors, so a netlist that grows moves it.
 
 ============================ ==============================================================================
 Region                       Contents

@@ -167,5 +167,6 @@ if {[check_slices $::env(MULT_LANES) $flow_dir/4_cts_slices.rpt]} {
   error "slice registers outside their band, see $flow_dir/4_cts_slices.rpt"
 }
 
-write_db $flow_dir/4_cts.tmp.odb
-file rename -force $flow_dir/4_cts.tmp.odb $flow_dir/4_cts.odb
+# flow/cts_shift.tcl repairs scan-shift hold on this database in a session of its own
+write_db $flow_dir/4_cts_func.tmp.odb
+file rename -force $flow_dir/4_cts_func.tmp.odb $flow_dir/4_cts_func.odb

@@ -23,10 +23,11 @@ foreach inst [$block getInsts] {
 }
 
 # outline: cells and macros fill 54% of the core on the routed database, and the die is 2:1.
-# Scan flops, taps, the clock tree and repair buffers add about a quarter to the synthesized
-# cell area, so the core is sized for that.
+# Scan flops, taps, the clock tree and repair buffers add to the synthesized cell area: 18% in
+# the routed run of runs/route_second.rst (6,634 um2 synthesized, 7,832 um2 at global route),
+# so the core is sized for that.
 set utilization 0.54
-set growth 1.25
+set growth 1.18
 set margin 2.16
 set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
 set height [expr {(6 * $margin + sqrt(36 * $margin ** 2 - 8 * (4 * $margin ** 2 - $core_area))) / 4}]

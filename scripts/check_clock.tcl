@@ -26,10 +26,22 @@ foreach clock {clk ring_clk} {
   }
 }
 
+# parasitics: the routed database's own extraction where it is given, else placement estimates
+# with the clock wires on M5 as the flow builds them
 source $kit/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-estimate_parasitics -placement
+if {[info exists ::env(CHECK_CLOCK_SPEF)] && $::env(CHECK_CLOCK_SPEF) ne ""} {
+  if {![file exists $::env(CHECK_CLOCK_SPEF)]} {
+    stop "$::env(CHECK_CLOCK_SPEF) is missing"
+  }
+  read_spef $::env(CHECK_CLOCK_SPEF)
+  set parasitics "extracted ([file tail $::env(CHECK_CLOCK_SPEF)])"
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "placement estimates"
+}
 
 # register clock pins and their latency, as the constraints' mean arrival takes them
 lassign [::clock_arrival::measure clk] clock latencies means
@@ -98,8 +110,8 @@ if {![llength $times]} {
 set times [lsort -real -index 0 $times]
 set earliest [lindex $times 0 0]
 set latest [lindex $times end 0]
-puts [format "check-clock: %s, corner %s, clk insertion delay %.1f ps (mean of %d registers)" [file tail $design] \
-  $corner $mean [dict size $arrival]]
+puts [format "check-clock: %s, %s, corner %s, clk insertion delay %.1f ps (mean of %d registers)" \
+  [file tail $design] $parasitics $corner $mean [dict size $arrival]]
 puts [format "port registers: %d, arrival %.1f to %.1f ps, skew %.1f ps, limit %.0f to %.0f ps (mean and 30 ps)" \
   [llength $times] $earliest $latest [expr {$latest - $earliest}] [expr {$mean - 30}] [expr {$mean + 30}]]
 set outside {}
