@@ -2,7 +2,8 @@ source flow/corners.tcl
 source flow/reports.tcl
 source flow/slice_bands.tcl
 
-# Post-route timing ECO: hold and setup repair on the routed database with extracted parasitics.
+# Post-route ECO: slew, capacitance, hold and setup repair on the routed database with extracted
+# parasitics.
 # Cells already placed stay where they are; only the repair's new and resized cells move, and
 # only their nets are routed again.
 
@@ -27,12 +28,20 @@ proc extracted_timing {name} {
   read_spef -corner ff $flow_dir/$name.spef
 }
 
+# slew and capacitance limits that the extracted wires break
+proc electrical_violations {} {
+  set text [captured {report_check_types -max_slew -max_capacitance -violators}]
+  return [regexp -all {\(VIOLATED\)} $text]
+}
+
 extracted_timing 5_3_eco_before
 report_stage 5_3_eco_before
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set electrical_before [electrical_violations]
 set handle [open $flow_dir/5_3_eco_repair.rpt w]
-puts $handle [format "before: setup wns %.1f ps, hold wns %.1f ps" $setup_before $hold_before]
+puts $handle [format "before: setup wns %.1f ps, hold wns %.1f ps, slew and capacitance violations %d" \
+  $setup_before $hold_before $electrical_before]
 close $handle
 
 # the repair, only where the routed database misses
@@ -54,6 +63,7 @@ proc eco_repair {} {
   set handle [open $flow_dir/5_3_eco_repair.rpt a]
   unset_case_analysis [get_ports scan_en]
   set eco_margin 4
+  repair_design -slew_margin 5 -cap_margin 5
   repair_timing -hold -hold_margin $eco_margin -verbose
   # pin swaps and removed buffers would rewire nets that keep their cells, so they are left out
   repair_timing -setup -skip_pin_swap -skip_buffer_removal -verbose
@@ -110,14 +120,15 @@ proc eco_repair {} {
 
   extracted_timing 5_3_eco
   set handle [open $flow_dir/5_3_eco_repair.rpt a]
-  puts $handle [format "after: setup wns %.1f ps, hold wns %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  puts $handle [format "after: setup wns %.1f ps, hold wns %.1f ps, slew and capacitance violations %d" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [electrical_violations]]
   puts $handle "added: $added"
   puts $handle "resized: $resized"
   close $handle
 }
 
-if {$setup_before >= 0 && $hold_before >= 0} {
+if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0} {
   set handle [open $flow_dir/5_3_eco_repair.rpt a]
   puts $handle "no repair: the routed database meets timing"
   close $handle

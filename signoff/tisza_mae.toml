@@ -6,6 +6,7 @@ design = "design.json"
 [vars]
 flow = "build/flow"
 stage = "6_final"
+views = "build/views"
 
 [files]
 synth = "$flow/1_synth.v"
@@ -102,3 +103,17 @@ from = ["ring_rst_n"]
 to = ["ring_reset_sync.sync_q", "ring_reset_on_core_sync.sync_q"]
 modes = ["func"]
 reason = "ring reset, synchronized into ring_clk and into clk"
+
+# Hand-off views committed for integration, written by flow/views.tcl (make views): the LEF
+# abstract and a timing model at SS and at FF.
+[[rebuilt]]
+committed = "views/tisza_mae.lef"
+built = "$views/tisza_mae.lef"
+
+[[rebuilt]]
+committed = "views/tisza_mae_ss.lib"
+built = "$views/tisza_mae_ss.lib"
+
+[[rebuilt]]
+committed = "views/tisza_mae_ff.lib"
+built = "$views/tisza_mae_ff.lib"
