@@ -36,23 +36,24 @@ set first_overflow [overflow $routing]
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
-# repair with the routed parasitics, only what the route made worse
-set repaired 0
+# Repair with the routed parasitics. Slew and capacitance are repaired with 10% margin, since
+# extraction after detailed routing put a pin 4 ps over the 320 ps slew limit where these
+# estimates had left it under (runs/route_final.rst); timing only where the route made it miss.
+set before [llength [$block getInsts]]
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-  set before [llength [$block getInsts]]
-  unset_case_analysis [get_ports scan_en]
-  repair_design
   repair_timing -setup -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 12 -verbose
-  set_case_analysis 0 [get_ports scan_en]
-  set repaired [expr {[llength [$block getInsts]] - $before}]
-  global_route -start_incremental
-  detailed_placement
-  global_connect
-  tee -variable routing [list global_route -end_incremental \
-    -congestion_report_file $flow_dir/5_1_grt_congestion_repaired.rpt -verbose]
-  estimate_parasitics -global_routing
 }
+set_case_analysis 0 [get_ports scan_en]
+set repaired [expr {[llength [$block getInsts]] - $before}]
+global_route -start_incremental
+detailed_placement
+global_connect
+tee -variable routing [list global_route -end_incremental \
+  -congestion_report_file $flow_dir/5_1_grt_congestion_repaired.rpt -verbose]
+estimate_parasitics -global_routing
 set final_overflow [overflow $routing]
 
 # reports and pictures

@@ -128,7 +128,11 @@ proc eco_repair {} {
   close $handle
 }
 
-if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0} {
+# Slew and capacitance misses alone do not start the repair: on the routed database of
+# runs/route_final.rst the router then took every net again with the old wires in place (1.55
+# million violations in its second pass) and was stopped. The global-route stage repairs them
+# with margin instead.
+if {$setup_before >= 0 && $hold_before >= 0} {
   set handle [open $flow_dir/5_3_eco_repair.rpt a]
   puts $handle "no repair: the routed database meets timing"
   close $handle

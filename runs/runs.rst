@@ -12,6 +12,18 @@ place_first    96c9462  placement     +39.3    0        +5.2 (SS)   n/a       n/
 place_scan     1ddb2a1  placement     +77.4    0        +11.5 (SS)  n/a       n/a          7,332
 grt_first      3fb24df  global route  +2.8     0        +12.0 (FF)  0         not routed   8,161
 route_first    53c2db5  detailed route +14.9   0        -6.5 (FF)   0         0            8,161
+cts_leaves     dfe204b  clock tree    +1.3     0        +11.4 (FF)  n/a       n/a          7,815
+route_second   dfe204b  sign-off      +16.4    0        -54.1 (SS)  0         0            7,731
+route_outline  5d447ac  sign-off      +13.5    0        -51.8 (SS)  0         0            7,724
+route_grid     5d447ac  sign-off      +8.4     0        -11.9 (SS)  0         0            7,724
+route_final    this     sign-off      +8.5     0        -11.7 (SS)  0         0            7,725
 ============== ======== ============= ======== ======== =========== ========= ============ ======================
 
 ``bench_mutants`` records the bench and mutants runs on the RTL.
+
+The sign-off rows give sign-off's own figures, hold in shift mode, where each missed; functional
+hold was met in each, worst at FF: +7.2, +5.2, +5.1 and +4.7 ps in row order. ``route_outline`` is the flow of
+``dfe204b`` on the derived outline (its sign-off also failed ir at 4.8% and one slew pin);
+``route_grid`` adds the grid and scan-shift repair of ``5d447ac`` (failed the same slew pin);
+``route_final`` adds slew repair with margin at global route (runs/route_final.rst). ``this``
+is the commit that adds runs/route_final.rst.
