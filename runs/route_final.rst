@@ -26,8 +26,11 @@ Global-route repair with 10% slew margin found 6 nets and added 12 buffers; the 
 stage found timing met and no slew or capacitance violation, and passed the database on.
 Detailed routing took 2,515 s and 23.1 GB.
 
-Sign-off verdict: 28 checks pass; slack fails (below); not applicable frozen, antenna (no rules in
-the kit), levels, faults, and record, which this run wrote (runs/signoff.csv).
+Sign-off verdict of that run: 28 checks pass; slack fails (below); not applicable frozen, antenna
+(no rules in the kit), levels, faults, and record, which this run wrote (runs/signoff.csv). The
+same command again without --record, once the miss stood in signoff/pending
+(``--out build/signoff/s7b``): SIGNOFF OPEN, 29 passed (record within 2% of runs/signoff.csv),
+open: slack.
 
 ===== ====== ============ ============
 Mode  Corner Setup (ps)   Hold (ps)
