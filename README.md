@@ -47,7 +47,7 @@ Closed: specification, interface manual and review table; reference model; the R
 bench with twelve runs; constraints for both modes; the Tcl flow through GDS and hand-off views, with scan, clock tree,
 byte-slice placement, scan-shift hold repair and a post-route ECO stage; the project's own checks; a full sign-off run
 in both modes on the routed GDS; hand-off views in `views/` (LEF abstract, SS and FF timing models), checked as rebuilt;
-CI (`make ci`, about 13 minutes in a clean clone), which runs coverage and mutants.
+CI (`make ci`, about 10 minutes in a clean clone), which runs coverage and mutants.
 
 Open, listed in `signoff/pending`:
 
