@@ -12,7 +12,7 @@ hardened flat as `tisza_mae` on ASAP7 at 1.125 GHz (889 ps) at SS, with ten SRAM
 ## Targets and results
 
 Figures come from the runs named; `runs/` has their records and `runs/runs.rst` the table of runs. The latest full
-sign-off run (`runs/route_final.rst`) is on the flow of the commit that adds that record, with every check in both
+sign-off run (`runs/route_final.rst`) is on the flow of commit `01fe696`, with every check in both
 modes. Its verdict is SIGNOFF OPEN: 29 checks pass, and the one that fails, hold in shift mode on two scan-chain
 heads, stands in `signoff/pending`. The block is therefore not signed off.
 
