@@ -279,16 +279,19 @@ chain 15 keeps only ``ring_clk`` flops, and no new flop enters a chain between t
 ECO stage
 ~~~~~~~~~
 
-The ECO (``eco/min_score.tcl``, ``eco/route.tcl``, ``eco/repair.tcl``, run by ``make release-1.1-eco``) starts from
-release 1.0's final database as main's flow rebuilds it. It finds the registers, ports and macro pins of the change by
-name and by structure, adds the new flip-flops under the names that synthesis of the 1.1 RTL gives them, and connects
-the gates. Each group of eight new flops joins its clock leaf and scan chain directly behind the register that it
-extends (``threshold[7]``, ``commit_threshold[7]``, ``config_hold[21]``, ``cfg_threshold[7]`` and
-``frame_threshold[7]``), so that chain 11 gains the 16 ``clk`` flops and chain 15 the 24 ``ring_clk`` flops. The new
-cells start at the mean position of the cells they connect to and are legalized into free sites with every start cell
-locked. No placement, clock tree or routing of the start design is rebuilt: the new nets and the start nets whose pins
-changed are routed, extracted, repaired in each mode with the start cells held unchanged, routed and extracted again,
-and the stage stops on any negative slack.
+The ECO (``eco/min_score.tcl``, ``eco/route.tcl``, ``eco/hold_wires.tcl``, ``eco/repair.tcl``, run by ``make
+release-1.1-eco``) starts from release 1.0's final database as main's flow rebuilds it. It finds the registers, ports
+and macro pins of the change by name and by structure, adds the new flip-flops under the names that synthesis of the
+1.1 RTL gives them, and connects the gates. Each group of eight new flops joins its clock leaf and scan chain directly
+behind the register that it extends (``threshold[7]``, ``commit_threshold[7]``, ``config_hold[21]``,
+``cfg_threshold[7]`` and ``frame_threshold[7]``), so that chain 11 gains the 16 ``clk`` flops and chain 15 the 24
+``ring_clk`` flops. The new cells start at the mean position of the cells they connect to and are legalized into free
+sites with every start cell locked. No placement, clock tree or routing of the start design is rebuilt: the new nets
+and the start nets whose pins changed are routed, extracted, repaired in each mode with the start cells held
+unchanged, routed and extracted again, and the stage stops on any negative slack. While the router runs, every other
+net keeps its wires as fixed shapes (``eco/hold_wires.tcl``), so that it routes the changed nets alone; a start net
+that a marker of the router names against the new wires is freed for a further run, with its wires as the router's
+start.
 
 The block has no spare cells, so the change uses new cells on the base layers and rewires every layer above. A
 metal-only change would have needed about 40 spare flip-flops and 110 spare gates near the ring node, the

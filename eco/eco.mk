@@ -75,16 +75,26 @@ $(R11_FLOW)/5_4_eco_shift_early.odb: $(R11_FLOW)/5_4_eco_repair.stamp
 	ECO_MODE=shift ECO_FROM=5_4_eco_func_early ECO_TO=5_4_eco_shift_early ECO_HOLD_MARGIN=12 \
 	  $(call R11_REPAIR,5_4_eco_shift_early)
 
-# detailed route of the new and changed nets, and extraction
+# Detailed route of the new and changed nets, and extraction: a route a session, and a further
+# session while a run asks for one (eco/route.tcl); $(1) from, $(2) to, $(3) more settings.
+define R11_ROUTE
+for attempt in 1 2 3; do \
+  rm -f $(R11_FLOW)/$(2).retry; \
+  ECO_FROM=$(1) ECO_TO=$(2) ECO_ATTEMPT=$$attempt $(3) \
+    $(R11_RUN) $(2)_run$$attempt $(R11_OPENROAD) eco/route.tcl && break; \
+  test -f $(R11_FLOW)/$(2).retry || exit 1; \
+done
+endef
+
 $(R11_FLOW)/5_5_eco_route.stamp: $(R11_FLOW)/5_4_eco_shift_early.odb FORCE
-	@$(STAMP) $@ $< eco/route.tcl flow/slice_bands.tcl $(ECO_COMMON) $(ECO_SETTINGS)
+	@$(STAMP) $@ $< eco/route.tcl eco/hold_wires.tcl flow/slice_bands.tcl $(ECO_COMMON) $(ECO_SETTINGS)
 
 $(R11_FLOW)/5_5_eco_route.odb: $(R11_FLOW)/5_5_eco_route.stamp
-	ECO_FROM=5_4_eco_shift_early ECO_TO=5_5_eco_route $(R11_RUN) 5_5_eco_route $(R11_OPENROAD) eco/route.tcl
+	$(call R11_ROUTE,5_4_eco_shift_early,5_5_eco_route,)
 
 # repair in each mode on the extracted wires, the route again for what it touched, and a verdict
 $(R11_FLOW)/5_7_eco_repair.stamp: $(R11_FLOW)/5_5_eco_route.odb FORCE
-	@$(STAMP) $@ $< $(R11_FLOW)/5_5_eco_route.spef eco/repair.tcl eco/route.tcl flow/slice_bands.tcl \
+	@$(STAMP) $@ $< $(R11_FLOW)/5_5_eco_route.spef eco/repair.tcl eco/route.tcl eco/hold_wires.tcl flow/slice_bands.tcl \
 	  flow/timing_check.tcl $(ECO_COMMON) $(ECO_SETTINGS)
 
 $(R11_FLOW)/5_3_eco.odb: $(R11_FLOW)/5_7_eco_repair.stamp
@@ -92,8 +102,7 @@ $(R11_FLOW)/5_3_eco.odb: $(R11_FLOW)/5_7_eco_repair.stamp
 	  $(call R11_REPAIR,5_6_eco_func)
 	ECO_MODE=shift ECO_FROM=5_6_eco_func ECO_TO=5_7_eco_shift ECO_SPEF=5_5_eco_route.spef ECO_HOLD_MARGIN=4 \
 	  $(call R11_REPAIR,5_7_eco_shift)
-	ECO_FROM=5_7_eco_shift ECO_TO=5_8_eco_reroute ECO_SPEF=5_5_eco_route.spef \
-	  $(R11_RUN) 5_8_eco_reroute $(R11_OPENROAD) eco/route.tcl
+	$(call R11_ROUTE,5_7_eco_shift,5_8_eco_reroute,ECO_SPEF=5_5_eco_route.spef)
 	for mode in func shift; do \
 	  MODE=$$mode TIMING_DB=5_8_eco_reroute.odb TIMING_SPEF=5_8_eco_reroute.spef TIMING_STAGE=5_8_eco_$${mode}_check \
 	    $(R11_RUN) 5_8_eco_$${mode}_check $(R11_OPENROAD) flow/timing_check.tcl || exit 1; \

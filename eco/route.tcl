@@ -1,6 +1,7 @@
 source flow/corners.tcl
 source flow/reports.tcl
 source flow/slice_bands.tcl
+source eco/hold_wires.tcl
 
 set from $::env(ECO_FROM)
 set stage $::env(ECO_TO)
@@ -15,12 +16,47 @@ source $kit/setRC.tcl
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc $report
 
-# nets without wires are the ECO's, and the router keeps every other net as it is
-set unrouted 0
+# Each run of this stage is one route in a session of its own (eco/eco.mk repeats it, three runs
+# at most). The nets without wires are the ECO's; every other net keeps its wires and is held
+# (eco/hold_wires.tcl), except those that earlier runs of the stage freed: nets on a pin without
+# an access point (DRT-1231), which lose their wires, and held nets that a marker named, which
+# keep their wires as the router's start. A second route in the same session stopped on guides
+# that did not reach its pins (DRT-0218), hence a fresh session for each run.
+set attempt $::env(ECO_ATTEMPT)
+set last_attempt 3
+proc read_names {path} {
+  if {![file exists $path]} {
+    return {}
+  }
+  set handle [open $path]
+  set names [split [string trim [read $handle]] \n]
+  close $handle
+  return $names
+}
+set stripped_file $flow_dir/${stage}_stripped.txt
+set freed_file $flow_dir/${stage}_freed.txt
+if {$attempt == 1} {
+  file delete $stripped_file $freed_file
+}
+foreach name [read_names $stripped_file] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco route: freed net $name is missing"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set free [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
+    dict set free [$net getName] 1
   }
+}
+set unrouted [dict size $free]
+set freed [read_names $freed_file]
+foreach name $freed {
+  dict set free $name 1
 }
 
 # a repair that changed nothing leaves the database and its extraction as they were
@@ -33,29 +69,63 @@ if {$unrouted == 0 && [info exists ::env(ECO_SPEF)]} {
   exit
 }
 
-# A pin can lose its access once a neighbour's wires are torn up (DRT-1231); the net on such a
-# pin then loses its wires too and the route runs again.
-set attempts 1
-while {[catch {tee -variable routing [list detailed_route -output_drc $flow_dir/${stage}_drc.rpt -verbose 1]} message]} {
-  set stranded [regexp -all -inline {Pin (\S+) does not have access point} $routing]
-  if {![string match *DRT-1231* $message] || [llength $stranded] == 0 || $attempts == 3} {
+# Markers against held wires do not clear with more passes, so the runs before the last stop
+# after 16 passes.
+set passes [expr {$attempt < $last_attempt ? [list -droute_end_iter 16] : {}}]
+set held [hold_wires $block $free]
+set failed [catch {tee -variable routing [list detailed_route -output_drc $flow_dir/${stage}_drc.rpt -verbose 1 \
+  {*}$passes]} message]
+release_wires $block $held
+
+# a run that cannot finish asks for the next one by a file that eco/eco.mk reads
+set retry_file $flow_dir/${stage}.retry
+file delete $retry_file
+proc next_run {path names reason} {
+  global attempt last_attempt retry_file
+  if {$attempt == $last_attempt || [llength $names] == 0} {
+    error "eco route: $reason"
+  }
+  set handle [open $path a]
+  puts $handle [join $names \n]
+  close $handle
+  close [open $retry_file w]
+  error "eco route: $reason; [llength $names] nets freed for run [expr {$attempt + 1}]"
+}
+if {$failed} {
+  if {![string match *DRT-1231* $message]} {
     error "eco route: detailed route stopped: $message"
   }
-  foreach {line pin} $stranded {
+  set names {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $routing] {
     set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      odb::dbWire_destroy [[$iterm getNet] getWire]
-      incr unrouted
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend names [[$iterm getNet] getName]
     }
   }
-  incr attempts
+  next_run $stripped_file [lsort -unique $names] "detailed route stopped on pins without access points"
 }
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $routing] end]
 if {$violations eq ""} {
   error "eco route: no violation count in the router's output"
 }
 if {$violations > 0} {
-  error "eco route: $violations router violations, see $flow_dir/${stage}_drc.rpt"
+  set handle [open $flow_dir/${stage}_drc.rpt]
+  set markers [read $handle]
+  close $handle
+  set names {}
+  foreach {line sources} [regexp -all -inline -line {srcs:(.*)$} $markers] {
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $held $name]} {
+        lappend names $name
+      }
+    }
+  }
+  # markers among free nets alone get the full passes in the next run
+  if {[llength $names] == 0 && $attempt < $last_attempt} {
+    close [open $retry_file w]
+    error "eco route: $violations router violations among free nets; run [expr {$attempt + 1}] has all passes"
+  }
+  next_run $freed_file [lsort -unique $names] "$violations router violations, see $flow_dir/${stage}_drc.rpt"
 }
 if {![design_is_routed]} {
   error "eco route: unrouted nets"
@@ -70,8 +140,9 @@ read_spef -corner ss $flow_dir/$stage.spef
 read_spef -corner ff $flow_dir/$stage.spef
 
 set handle [open $flow_dir/$stage.rpt w]
-puts $handle [format "detailed route: %d nets routed, %d run(s), router violations %d, %d s" $unrouted $attempts \
-  $violations [expr {[clock seconds] - $start}]]
+puts $handle [format "detailed route, run %d: %d nets without wires, %d held, %d freed by earlier runs, router violations %d, %d s" \
+  $attempt $unrouted [dict size $held] [llength [concat $freed [read_names $stripped_file]]] $violations \
+  [expr {[clock seconds] - $start}]]
 puts $handle "func mode, extracted: [corner_slacks]"
 close $handle
 file mkdir $flow_dir/reports

@@ -1,0 +1,156 @@
+# Holding the start database's wires through an ECO's detailed route.
+#
+# The detailed router reroutes regular nets with wires near its markers (release 1.1's first ECO
+# run rerouted about 210 start nets so), and by 'signoff help closing' neither wire type FIXED nor
+# do-not-touch stops it. It never routes a special net: it reads a
+# special net's special wires as fixed shapes. So each net that keeps its wires is made special
+# for the route, with a special-wire copy of every segment, via and patch of its wire. Three more
+# things are needed:
+# - the router writes its result by destroying the wire of every net, special or not, unless the
+#   wire is FIXED (read in its writer, io::Writer::updateDb); the held net's wire is therefore
+#   detached from the net for the route;
+# - the router stops on a special net's global-route guides (DRT-0218, not connected to the
+#   design; seen here), so they are taken off and put back afterwards;
+# - the router crashes writing access points for a special net's pins that still name access
+#   points from the start database (a segmentation fault in dbITerm::setAccessPoint; seen here),
+#   so those pins lose their preferred access points, which the next route computes again.
+# After the route the copies are destroyed, the flag cleared, the wire attached and the guides put
+# back, and each held wire is compared with what it was before.
+
+# Every shape of a net's wire, as "layer x1 y1 x2 y2" for segments and patches and "via name x y"
+# for vias. Segments and vias come from the path iterator, which gives each segment with its
+# extensions; patches (RECT) only appear to the decoder, as offsets from the point before them.
+proc wire_shapes {wire} {
+  set shapes {}
+  set itr [odb::dbWirePathItr]
+  $itr begin $wire
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $pshape]} {
+      set shape [odb::dbWirePathShape_shape_get $pshape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          error "hold wires: [[$wire getNet] getName] has a block via, which is not held"
+        }
+        lappend shapes [list via [$via getName] {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] \
+          [$shape yMax]]
+      }
+    }
+  }
+  # the decoder gives no patch's offsets to Tcl, so they are read from the wire's own
+  # encoding: a patch is a RECT opcode (14 in its low five bits) and three operands
+  set offsets {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set x ""
+  set y ""
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+      set layer [expr {$layer eq [$via getTopLayer] ? [$via getBottomLayer] : [$via getTopLayer]}]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      error "hold wires: [[$wire getNet] getName] has a block via, which is not held"
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      if {$layer eq "" || $x eq ""} {
+        error "hold wires: [[$wire getNet] getName] has a patch without a point before it"
+      }
+      if {![llength $offsets]} {
+        error "hold wires: [[$wire getNet] getName] has more patches than RECT opcodes"
+      }
+      set offsets [lassign $offsets offset]
+      lassign $offset left bottom right top
+      lappend shapes [list [$layer getName] [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] \
+        [expr {$y + $top}]]
+    }
+  }
+  if {[llength $offsets]} {
+    error "hold wires: [[$wire getNet] getName] has RECT opcodes that the decoder did not give"
+  }
+  return $shapes
+}
+
+# Holds every regular net with wires except the nets in the dict `free`. Returns a dict from net
+# name to its shapes, guides and detached wire.
+proc hold_wires {block free} {
+  set tech [[$block getDb] getTech]
+  set held [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $free [$net getName]]} {
+      continue
+    }
+    set shapes [wire_shapes $wire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape - name x y
+        odb::dbSBox_create $swire [$tech findVia $name] $x $y NONE
+      } else {
+        lassign $shape layer x1 y1 x2 y2
+        set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $odb::dbSBox_HORIZONTAL : $odb::dbSBox_VERTICAL}]
+        # a shape type other than NONE keeps the router from extending the ends
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 STRIPE $direction
+      }
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $net clearGuides
+    foreach iterm [$net getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    $wire detach
+    $net setSpecial
+    dict set held [$net getName] [list $shapes $guides $wire]
+  }
+  return $held
+}
+
+# Puts each held net back, and fails unless its wire is as it was.
+proc release_wires {block held} {
+  set changed {}
+  dict for {name kept} $held {
+    lassign $kept shapes guides wire
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      lappend changed $name
+      continue
+    }
+    $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested to_term jumper
+      set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $copy setIsConnectedToTerm $to_term
+      $copy setIsJumper $jumper
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [wire_shapes $wire] ne $shapes} {
+      lappend changed $name
+    }
+  }
+  if {[llength $changed]} {
+    error "hold wires: the route changed [llength $changed] held nets, such as [lrange $changed 0 4]"
+  }
+}
