@@ -80,7 +80,7 @@ $(R11_FLOW)/5_4_eco_shift_early.odb: $(R11_FLOW)/5_4_eco_repair.stamp
 define R11_ROUTE
 for attempt in 1 2 3; do \
   rm -f $(R11_FLOW)/$(2).retry; \
-  ECO_FROM=$(1) ECO_TO=$(2) ECO_ATTEMPT=$$attempt $(3) \
+  ECO_FROM=$(1) ECO_TO=$(2) ECO_ATTEMPT=$$attempt ECO_START_CELLS=5_4_eco_logic_start_cells.txt $(3) \
     $(R11_RUN) $(2)_run$$attempt $(R11_OPENROAD) eco/route.tcl && break; \
   test -f $(R11_FLOW)/$(2).retry || exit 1; \
 done

@@ -84,9 +84,85 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
-# Holds every regular net with wires except the nets in the dict `free`. Returns a dict from net
-# name to its shapes, guides and detached wire.
-proc hold_wires {block free} {
+# The router does not check one fixed shape against another, so a held wire that overlaps or
+# crowds a new cell's own geometry would stay as it is and short it (seen here: 25 shorts at
+# sign-off's LVS). So a net with a shape within `halo` of a new cell, on a layer where that cell
+# has geometry, is not held: M1 in every cell, V1 and M2 in the flip-flops. A via counts on its
+# bottom and top metal and its cut. The new cells' boxes are sorted into bins of 5000 database
+# units.
+proc cell_layers {master} {
+  set layers [dict create]
+  foreach box [$master getObstructions] {
+    dict set layers [[$box getTechLayer] getName] 1
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        dict set layers [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+  return [dict keys $layers]
+}
+
+proc near_cells_index {insts halo} {
+  set bins [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set entry [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+      [expr {[$box yMax] + $halo}] [cell_layers [$inst getMaster]]]
+    lassign $entry x1 y1 x2 y2
+    for {set bx [expr {$x1 / 5000}]} {$bx <= $x2 / 5000} {incr bx} {
+      for {set by [expr {$y1 / 5000}]} {$by <= $y2 / 5000} {incr by} {
+        dict lappend bins $bx,$by $entry
+      }
+    }
+  }
+  return $bins
+}
+
+proc near_cells {shapes bins tech} {
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - name x1 y1
+      set via [$tech findVia $name]
+      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      foreach box [$via getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+      set x2 $x1
+      set y2 $y1
+    } else {
+      lassign $shape layer x1 y1 x2 y2
+      set layers [list $layer]
+    }
+    for {set bx [expr {$x1 / 5000}]} {$bx <= $x2 / 5000} {incr bx} {
+      for {set by [expr {$y1 / 5000}]} {$by <= $y2 / 5000} {incr by} {
+        if {![dict exists $bins $bx,$by]} {
+          continue
+        }
+        foreach entry [dict get $bins $bx,$by] {
+          lassign $entry cx1 cy1 cx2 cy2 cell_layers
+          if {$x1 <= $cx2 && $x2 >= $cx1 && $y1 <= $cy2 && $y2 >= $cy1} {
+            foreach layer $layers {
+              if {$layer in $cell_layers} {
+                return 1
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Holds every regular net with wires except the nets in the dict `free` and those near the new
+# cells (`bins` from near_cells_index), whose names go into the list variable `near`. Returns a
+# dict from net name to its shapes, guides and detached wire.
+proc hold_wires {block free bins near_var} {
+  upvar $near_var near
+  set near {}
   set tech [[$block getDb] getTech]
   set held [dict create]
   foreach net [$block getNets] {
@@ -95,6 +171,10 @@ proc hold_wires {block free} {
       continue
     }
     set shapes [wire_shapes $wire]
+    if {[near_cells $shapes $bins $tech]} {
+      lappend near [$net getName]
+      continue
+    }
     set swire [odb::dbSWire_create $net ROUTED]
     foreach shape $shapes {
       if {[lindex $shape 0] eq "via"} {

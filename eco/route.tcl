@@ -72,7 +72,18 @@ if {$unrouted == 0 && [info exists ::env(ECO_SPEF)]} {
 # Markers against held wires do not clear with more passes, so the runs before the last stop
 # after 16 passes.
 set passes [expr {$attempt < $last_attempt ? [list -droute_end_iter 16] : {}}]
-set held [hold_wires $block $free]
+# cells that the start database lacks: the ECO's and its repair buffers
+set handle [open $flow_dir/$::env(ECO_START_CELLS)]
+set start_cells [dict create]
+foreach name [split [string trim [read $handle]] \n] {
+  dict set start_cells $name 1
+}
+close $handle
+set new_cells [lmap inst [$block getInsts] {
+  expr {[dict exists $start_cells [$inst getName]] ? [continue] : $inst}
+}]
+# 0.1 um, several times the kit's M1 and M2 spacing
+set held [hold_wires $block $free [near_cells_index $new_cells [ord::microns_to_dbu 0.1]] near]
 set failed [catch {tee -variable routing [list detailed_route -output_drc $flow_dir/${stage}_drc.rpt -verbose 1 \
   {*}$passes]} message]
 release_wires $block $held
@@ -140,9 +151,9 @@ read_spef -corner ss $flow_dir/$stage.spef
 read_spef -corner ff $flow_dir/$stage.spef
 
 set handle [open $flow_dir/$stage.rpt w]
-puts $handle [format "detailed route, run %d: %d nets without wires, %d held, %d freed by earlier runs, router violations %d, %d s" \
-  $attempt $unrouted [dict size $held] [llength [concat $freed [read_names $stripped_file]]] $violations \
-  [expr {[clock seconds] - $start}]]
+puts $handle [format "detailed route, run %d: %d nets without wires, %d new cells, %d held, %d free near them, %d freed by earlier runs, router violations %d, %d s" \
+  $attempt $unrouted [llength $new_cells] [dict size $held] [llength $near] \
+  [llength [concat $freed [read_names $stripped_file]]] $violations [expr {[clock seconds] - $start}]]
 puts $handle "func mode, extracted: [corner_slacks]"
 close $handle
 file mkdir $flow_dir/reports
