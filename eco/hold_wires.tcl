@@ -105,12 +105,12 @@ proc cell_layers {master} {
   return [dict keys $layers]
 }
 
-proc near_cells_index {insts halo} {
+# the bins of a list of boxes, each "x1 y1 x2 y2 layers", grown by halo
+proc box_index {boxes halo} {
   set bins [dict create]
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set entry [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
-      [expr {[$box yMax] + $halo}] [cell_layers [$inst getMaster]]]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2 layers
+    set entry [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}] $layers]
     lassign $entry x1 y1 x2 y2
     for {set bx [expr {$x1 / 5000}]} {$bx <= $x2 / 5000} {incr bx} {
       for {set by [expr {$y1 / 5000}]} {$by <= $y2 / 5000} {incr by} {
@@ -121,31 +121,41 @@ proc near_cells_index {insts halo} {
   return $bins
 }
 
-proc near_cells {shapes bins tech} {
-  foreach shape $shapes {
-    if {[lindex $shape 0] eq "via"} {
-      lassign $shape - name x1 y1
-      set via [$tech findVia $name]
-      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-      foreach box [$via getBoxes] {
-        lappend layers [[$box getTechLayer] getName]
-      }
-      set x2 $x1
-      set y2 $y1
-    } else {
-      lassign $shape layer x1 y1 x2 y2
-      set layers [list $layer]
+proc cell_boxes {insts} {
+  lmap inst $insts {
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [cell_layers [$inst getMaster]]
+  }
+}
+
+# the layers of a shape from wire_shapes and its box, a via as its point
+proc shape_box {shape tech} {
+  if {[lindex $shape 0] eq "via"} {
+    lassign $shape - name x y
+    set via [$tech findVia $name]
+    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    foreach box [$via getBoxes] {
+      lappend layers [[$box getTechLayer] getName]
     }
+    return [list $x $y $x $y [lsort -unique $layers]]
+  }
+  lassign $shape layer x1 y1 x2 y2
+  return [list $x1 $y1 $x2 $y2 [list $layer]]
+}
+
+proc near_boxes {shapes bins tech} {
+  foreach shape $shapes {
+    lassign [shape_box $shape $tech] x1 y1 x2 y2 layers
     for {set bx [expr {$x1 / 5000}]} {$bx <= $x2 / 5000} {incr bx} {
       for {set by [expr {$y1 / 5000}]} {$by <= $y2 / 5000} {incr by} {
         if {![dict exists $bins $bx,$by]} {
           continue
         }
         foreach entry [dict get $bins $bx,$by] {
-          lassign $entry cx1 cy1 cx2 cy2 cell_layers
+          lassign $entry cx1 cy1 cx2 cy2 box_layers
           if {$x1 <= $cx2 && $x2 >= $cx1 && $y1 <= $cy2 && $y2 >= $cy1} {
             foreach layer $layers {
-              if {$layer in $cell_layers} {
+              if {$layer in $box_layers} {
                 return 1
               }
             }
@@ -158,7 +168,7 @@ proc near_cells {shapes bins tech} {
 }
 
 # Holds every regular net with wires except the nets in the dict `free` and those near the new
-# cells (`bins` from near_cells_index), whose names go into the list variable `near`. Returns a
+# cells (`bins` from box_index), whose names go into the list variable `near`. Returns a
 # dict from net name to its shapes, guides and detached wire.
 proc hold_wires {block free bins near_var} {
   upvar $near_var near
@@ -171,7 +181,7 @@ proc hold_wires {block free bins near_var} {
       continue
     }
     set shapes [wire_shapes $wire]
-    if {[near_cells $shapes $bins $tech]} {
+    if {[near_boxes $shapes $bins $tech]} {
       lappend near [$net getName]
       continue
     }
@@ -233,4 +243,29 @@ proc release_wires {block held} {
   if {[llength $changed]} {
     error "hold wires: the route changed [llength $changed] held nets, such as [lrange $changed 0 4]"
   }
+}
+
+# The router does not judge the end of a fixed wire either: at sign-off an end-of-line rule on M3
+# failed between a held wire's end and a new wire beside it (4 markers, release run of 842e533).
+# Returns the held nets (in `held`, from hold_wires) with a shape on a layer of a new wire, within
+# `halo` of it; `wired` names the nets whose wires were routed.
+proc held_near_wires {block held wired halo} {
+  set tech [[$block getDb] getTech]
+  set boxes {}
+  foreach name $wired {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      foreach shape [wire_shapes $wire] {
+        lappend boxes [shape_box $shape $tech]
+      }
+    }
+  }
+  set bins [box_index $boxes $halo]
+  set near {}
+  dict for {name kept} $held {
+    if {[near_boxes [lindex $kept 0] $bins $tech]} {
+      lappend near $name
+    }
+  }
+  return $near
 }

@@ -9,19 +9,14 @@ set report $flow_dir/${stage}_checks.rpt
 file delete $report
 set start [clock seconds]
 
-read_db $flow_dir/$from.odb
-set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M4-M7
-source $kit/setRC.tcl
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc $report
-
 # Each run of this stage is one route in a session of its own (eco/eco.mk repeats it, three runs
 # at most). The nets without wires are the ECO's; every other net keeps its wires and is held
 # (eco/hold_wires.tcl), except those that earlier runs of the stage freed: nets on a pin without
 # an access point (DRT-1231), which lose their wires, and held nets that a marker named, which
-# keep their wires as the router's start. A second route in the same session stopped on guides
-# that did not reach its pins (DRT-0218), hence a fresh session for each run.
+# keep their wires as the router's start. A route that ends clean is followed by one more run
+# from its result, with the held nets beside the new wires freed, so that the router judges them
+# against the new wires. A second route in the same session stopped on guides that did not reach
+# its pins (DRT-0218), hence a fresh session for each run.
 set attempt $::env(ECO_ATTEMPT)
 set last_attempt 3
 proc read_names {path} {
@@ -33,11 +28,28 @@ proc read_names {path} {
   close $handle
   return $names
 }
+proc write_names {path names} {
+  set handle [open $path w]
+  puts $handle [join $names \n]
+  close $handle
+}
 set stripped_file $flow_dir/${stage}_stripped.txt
 set freed_file $flow_dir/${stage}_freed.txt
+set eco_nets_file $flow_dir/${stage}_eco_nets.txt
+set beside_file $flow_dir/${stage}_beside_wires.txt
+set routed_db $flow_dir/${stage}_routed.odb
 if {$attempt == 1} {
-  file delete $stripped_file $freed_file
+  file delete $stripped_file $freed_file $eco_nets_file $beside_file $routed_db
 }
+set checking [file exists $routed_db]
+
+read_db [expr {$checking ? $routed_db : "$flow_dir/$from.odb"}]
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+source $kit/setRC.tcl
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc $report
+
 foreach name [read_names $stripped_file] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -48,19 +60,24 @@ foreach name [read_names $stripped_file] {
   }
 }
 set free [dict create]
+foreach name [read_names $eco_nets_file] {
+  dict set free $name 1
+}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     dict set free [$net getName] 1
   }
 }
 set unrouted [dict size $free]
+write_names $eco_nets_file [dict keys $free]
 set freed [read_names $freed_file]
-foreach name $freed {
+set beside [read_names $beside_file]
+foreach name [concat $freed $beside] {
   dict set free $name 1
 }
 
 # a repair that changed nothing leaves the database and its extraction as they were
-if {$unrouted == 0 && [info exists ::env(ECO_SPEF)]} {
+if {$unrouted == 0 && $attempt == 1 && [info exists ::env(ECO_SPEF)]} {
   set handle [open $flow_dir/$stage.rpt w]
   puts $handle "detailed route: not run, no net without wires; nets routed 0"
   close $handle
@@ -83,7 +100,7 @@ set new_cells [lmap inst [$block getInsts] {
   expr {[dict exists $start_cells [$inst getName]] ? [continue] : $inst}
 }]
 # 0.1 um, several times the kit's M1 and M2 spacing
-set held [hold_wires $block $free [near_cells_index $new_cells [ord::microns_to_dbu 0.1]] near]
+set held [hold_wires $block $free [box_index [cell_boxes $new_cells] [ord::microns_to_dbu 0.1]] near]
 set failed [catch {tee -variable routing [list detailed_route -output_drc $flow_dir/${stage}_drc.rpt -verbose 1 \
   {*}$passes]} message]
 release_wires $block $held
@@ -138,6 +155,21 @@ if {$violations > 0} {
   }
   next_run $freed_file [lsort -unique $names] "$violations router violations, see $flow_dir/${stage}_drc.rpt"
 }
+# a clean route from the stage's start is checked once more beside its new wires; 0.2 um is
+# beyond the end-of-line and spacing reach of the kit's M2 to M7
+if {!$checking} {
+  set beside [held_near_wires $block $held [read_names $eco_nets_file] [ord::microns_to_dbu 0.2]]
+  if {[llength $beside]} {
+    if {$attempt == $last_attempt} {
+      error "eco route: no run left to check [llength $beside] held nets beside the new wires"
+    }
+    write_names $beside_file $beside
+    write_db $routed_db
+    close [open $retry_file w]
+    error "eco route: clean; run [expr {$attempt + 1}] checks [llength $beside] held nets beside the new wires"
+  }
+}
+
 if {![design_is_routed]} {
   error "eco route: unrouted nets"
 }
@@ -151,8 +183,8 @@ read_spef -corner ss $flow_dir/$stage.spef
 read_spef -corner ff $flow_dir/$stage.spef
 
 set handle [open $flow_dir/$stage.rpt w]
-puts $handle [format "detailed route, run %d: %d nets without wires, %d new cells, %d held, %d free near them, %d freed by earlier runs, router violations %d, %d s" \
-  $attempt $unrouted [llength $new_cells] [dict size $held] [llength $near] \
+puts $handle [format "detailed route, run %d: %d ECO nets, %d new cells, %d held, %d free near the cells, %d beside the new wires, %d freed by markers, router violations %d, %d s" \
+  $attempt $unrouted [llength $new_cells] [dict size $held] [llength $near] [llength $beside] \
   [llength [concat $freed [read_names $stripped_file]]] $violations [expr {[clock seconds] - $start}]]
 puts $handle "func mode, extracted: [corner_slacks]"
 close $handle
