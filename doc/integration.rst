@@ -244,7 +244,8 @@ their own manifest, and its LEF abstract and timing models are committed in ``vi
 ======================================= ================================================================================
 View                                    Change from release 1.0
 ======================================= ================================================================================
-LEF abstract                            identical to release 1.0's, byte for byte
+LEF abstract                            the same pins, size and layers; the obstruction rectangles start at the west
+                                        edge (x = 0) instead of 0.325 um inside it, so the west strip is closed too
 timing models                           the ring and instance ports reach the new registers, so their arcs and the
                                         ``ring_out_data`` read path change
 netlist, SPEF, GDS                      the ECO's 40 flip-flops, 108 gates and 4 hold buffers, and the nets it routed

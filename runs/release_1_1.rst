@@ -2,69 +2,115 @@ Release 1.1: the MIN_SCORE ECO
 ===============================
 
 Release 1.1 was built in a clean clone of main in ``/var/cache/tisza_mae/rel``, with an empty build folder, at 8
-threads for release 1.0's flow and 12 for the ECO (``ECO_THREADS``), on a machine shared with other runs.
+threads for release 1.0's flow and 12 for the ECO (``ECO_THREADS``). The ECO ran four times there.
 
-1. ``make final views`` at ``c5ec114`` rebuilt release 1.0 from 14:44 to 18:05 UTC. The flow's stages took 11,796 s,
-   of which detailed routing 5,382 s and the functional post-route ECO 3,758 s (3,473 s of it in the detailed route
-   of 8 nets); the shift-mode ECO found nothing to do.
-2. The checkout was then fast-forwarded to ``11d5b28``, which changes no input of release 1.0's flow (the stamps are
-   content-based, and make rebuilt nothing in ``build/flow``). ``make release-1.1-synth`` synthesized the 1.1 RTL,
-   and ``make release-1.1-eco`` ran the ECO from 18:04 UTC on ``build/flow/6_final.odb``. Beside it, ``signoff run
-   signoff/tisza_mae.toml`` and ``make signoff-checks`` judged release 1.0 again.
+============ ============ ======================================================= ==============================================
+ECO run      Commit       Detailed route                                          Sign-off of 1.1
+============ ============ ======================================================= ==============================================
+first        ``11d5b28``  every start net free, one run of 3,403 s, 25.5 GB        FAIL: goal of at most 360 nets rerouted (437)
+second       ``3554249``  start nets held, two runs of 776 s and 614 s, 11.0 GB    FAIL: LVS, 25 shorts of held wires into new
+                                                                                  cells (stopped after LVS)
+third        ``842e533``  start nets held except 236 at the new cells, one run of  FAIL: routing, 4 end-of-line markers on M3
+                          812 s, 11.6 GB                                          between a held wire's end and a new wire;
+                                                                                  goals pass (284 nets rerouted)
+fourth       ``5df15cb``  as the third, then a second run with the held nets      not recorded in this commit
+                          beside the new wires freed
+============ ============ ======================================================= ==============================================
 
-The ECO
--------
+Release 1.0 in the same clone
+-----------------------------
 
-``make release-1.1-eco`` took 4,201 s and at most 25.5 GB (``build/release_1_1/flow/eco.rpt``):
+``make final views`` at ``c5ec114`` rebuilt release 1.0 from 14:44 to 18:05 UTC on 2026-12-24. The flow's stages took
+11,796 s, of which detailed routing 5,382 s and the functional post-route ECO 3,758 s (3,473 s of it in the detailed
+route of 8 nets); the shift-mode ECO found nothing to do.
+
+The checkout was later fast-forwarded to ``11d5b28``, ``3554249`` and ``842e533``, none of which changes an input of
+release 1.0's flow; the stamps are content-based, and make rebuilt nothing in ``build/flow``. At ``3554249``, ``make
+signoff`` (from 23:25 UTC on 2026-12-24) went straight to sign-off: ``signoff run signoff/tisza_mae.toml`` gave
+SIGNOFF PASS with 30 checks passed (``lock`` included, with ``../shared`` linked beside the clone; N/A: frozen,
+antenna, levels, faults), record 17 of 17 at the figures of ``runs/signoff.csv``, and ``make signoff-checks`` passed
+every check (floorplan, slices, LEF, four-state reset, scan shift through 16 chains, VT, clock). That ``make signoff``
+went on into the second ECO run and was stopped after the 1.1 sign-off's LVS failed.
+
+The third run
+-------------
+
+At ``842e533`` the release 1.1 half of ``make signoff`` ran as ``ci.mk`` runs it (``make release-1.1-synth
+release-1.1-views``, ``signoff run signoff/tisza_mae_1_1.toml``, ``make release-1.1-checks``; ``../drive_rel11.sh``
+in the clone's parent folder), from 01:14 UTC on 2026-12-25. make reran the ECO from its route stage, whose script had
+changed; its first three stages stood from the second run at ``3554249``, whose inputs are the same.
 
 =============================== ========= ===========================================================================
 Stage                           Time      Result
 =============================== ========= ===========================================================================
-``5_4_eco_logic``               90 s      148 cells added (40 scan flops, 108 gates), 150 new nets, 69 start nets
+``5_4_eco_logic``               103 s     148 cells added (40 scan flops, 108 gates), 150 new nets, 69 start nets
                                           with changed pins, no start cell moved or resized
-``5_4_eco_func_early``          105 s     4 hold buffers on new paths, placement estimates, 12 ps margin
-``5_4_eco_shift_early``         110 s     nothing to repair at the new cells
-``5_5_eco_route``               3,403 s   225 nets routed, 0 router violations, then extraction
-``5_6_eco_func``                124 s     repair on the extraction: nothing to do
-``5_7_eco_shift``               133 s     repair on the extraction: nothing to do
-``5_8_eco_reroute``             34 s      not needed, no net without wires; the extraction of ``5_5`` stands
-``5_8_eco_func_check``, shift   97, 99 s  both modes met at both corners
+``5_4_eco_func_early``          110 s     4 hold buffers on new paths, placement estimates, 12 ps margin
+``5_4_eco_shift_early``         115 s     nothing to repair at the new cells
+``5_5_eco_route``               812 s     one run: 225 nets without wires routed, 59,391 start nets held, 236 free
+                                          at the new cells, 0 router violations; then extraction
+``5_6_eco_func``                158 s     repair on the extraction: nothing to do
+``5_7_eco_shift``               136 s     repair on the extraction: nothing to do
+``5_8_eco_reroute``             32 s      not needed, no net without wires; the extraction of ``5_5`` stands
+``5_8_eco_func_check``, shift   97, 128 s both modes met at both corners
 =============================== ========= ===========================================================================
 
-The flow's slack at each step, in ps (setup at SS, hold at FF; before the first route on estimates, so only the new
-cells' hold is meaningful there):
+The ECO's stages took 1,689 s in all, at most 11.6 GB (``build/release_1_1/flow/*.time``), against 4,201 s and 25.5 GB
+in the first run. The flow's slack after it: functional setup +17.0 ps at SS, hold +24.0 ps at SS and +7.0 ps at FF
+in both modes, shift setup +467.6 ps (flow's extraction, SDC derates).
 
-========================================== ============== ============== ==============
-Database                                   func setup     func hold      shift hold
-========================================== ============== ============== ==============
-release 1.0 final, the flow's extraction   +17.0          +6.5           +6.5
-after the first route, extracted           +17.4          +6.1           +6.1
-after repair and the verdict               +17.4          +6.1           +6.1
-========================================== ============== ============== ==============
+``signoff run signoff/tisza_mae_1_1.toml`` (from 01:48 UTC) gave SIGNOFF FAIL with 29 checks passed and two failed:
 
-The new registers were found by name (the 1.0 registers they extend) and the signals they read by structure: the
-ring and instance port signals behind their input and hold buffers, the ``inst_ready`` source ahead of its output
-buffer, the reply registers' D nets and the box memory's write pins ``wdata_in[48..56]``. The score test is an 8-bit
-carry chain (an OR and seven MAJ cells) into an AND in front of ``wdata_in[56]``. On the copies of the release run's
-global-route and routed databases used to write the stage, ``signoff run --only equiv,rtl`` against the 1.1 RTL passed
-(6 of 6 each), ``make check-scan-shift`` passed through all 16 chains, and the floorplan check passed.
+- ``routing``: 5 of 7 items; 4 markers on M3 (``Lef58EolKeepOut`` 3, ``Lef58SpacingEndOfLine`` 1) between the held
+  net ``_42145_`` and the rerouted ``net368`` at (192.79, 7.48) um. The router ends clean because it does not judge a
+  fixed wire's line end against a new wire. The fourth run adds the check below.
+- ``rebuilt``: the committed 1.1 views were the first run's; this run's were committed as ``ae81744``.
 
-Two tries of the early repair failed and were changed before this run: global routes read back from the routed
-database left trees unbuilt for some start nets (RSZ-0074), and hold repair stopped on a path whose loads were all
-do-not-touch start cells (RSZ-3009). The early repair now runs on placement estimates, ends its hold check at the new
-cells only, and leaves the start cells free while it inserts buffers; electrical and setup repair, which can resize,
-run only on the extraction, with the start cells do-not-touch.
+``frozen`` passed all 5 items (ports, pins, pin order, outline, placement), with cells added 152 (40 scan flops, 108
+gates, 4 hold buffers; estimate 171, goal 260), removed 0, resized 0, moved 0, and ``goals`` passed 6 of 6 with 284
+nets rerouted against the goal of 360: the 225 nets that the ECO routed, and 59 start nets among the 236 freed beside
+the new cells. Every other check passed: equiv and rtl 6 of 6 against the 1.1 RTL, gate simulation 24 of 24, bench 16
+of 16, coverage 100% of lines and branches, mutants 29 of 30 and 19 of 20, crossings 7 of 7, LVS 7 of 7, DRC 0 in the
+judged rules (68 of 338 windows), clocks, slack, corners, electrical, grid, IR drop, power, SDC, exceptions, macros,
+record 17 of 17.
+
+================================ ========================== ==========================
+Figure                           Release 1.0                Release 1.1, third run
+================================ ========================== ==========================
+func setup SS / TT / FF (ps)     +6.1 / +103.8 / +155.5     +5.8 / +104.0 / +155.4
+func hold SS / TT / FF (ps)      +24.0 / +14.1 / +7.0       +24.0 / +14.1 / +7.0
+shift setup SS / TT / FF (ps)    +456.6 / +572.3 / +636.1   +456.4 / +572.4 / +636.0
+shift hold SS / TT / FF (ps)     +24.0 / +14.1 / +7.0       +24.0 / +14.1 / +7.0
+synthesized cells                54,225                     54,437
+cell area (um2)                  7,731.5                    7,758.7
+wire length (um)                 407,939                    409,345
+power, workload (mW)             100.5                      100.5
+IR drop VDD                      1.36%                      1.36%
+port registers, clk SS           25.8 ps                    25.8 ps
+================================ ========================== ==========================
+
+``runs/release_1_1.png`` is this run's final layout, as ``make release-1.1-views`` drew it.
+
+``make release-1.1-checks`` passed: floorplan (53.7%), slices, LEF, four-state reset of the 1.1 RTL, scan shift
+through all 16 chains of the 1.1 netlist (chain 11: 493 flops, chain 15: 165 on ``ring_clk``), SLVT 0%, clock
+(insertion 354.0 ps), clock-tree and hold-cell reports (2,396 hold cells).
+
+The fourth run
+--------------
+
+The fourth run, at ``5df15cb``, started at 02:30 UTC on 2026-12-25 in the same clone, with the release 1.1 half of
+``make signoff`` as for the third. Its result is not recorded in this commit.
 
 The detailed route
 ------------------
 
 Release 1.0's post-route ECO added 4 buffers and rerouted 8 nets, and its detailed route still took 52 min 43 s and
-23.7 GB. The router's log gives the split:
+23.7 GB:
 
 ============================== ========== ===================================================
 Step                           Elapsed    Work
 ============================== ========== ===================================================
-pin access                     4 min 37 s every instance of the design, not only the new ones
+pin access                     4 min 37 s every unique instance pattern of the design
 track assignment               21 s
 pass 0                         19 min 8 s 355 violations after it
 pass 1                         19 min 33 s 261
@@ -73,64 +119,82 @@ pass 3                         6 min 3 s  3
 last pass                      1 min 39 s 0
 ============================== ========== ===================================================
 
-The ECO's own route of 225 nets took 46 min 48 s and 24.9 GB: pin access 6 min 44 s (beside release 1.0's sign-off),
-track assignment 31 s, passes 0 to 3 of 24 min 32 s, 14 min 25 s, 3 min 30 s and 4 min 5 s with 682, 254, 247 and 16
-violations after them, and two short passes to 0.
+The first 1.1 run's route of 225 nets took 46 min 48 s and 24.9 GB: pin access 6 min 44 s, track assignment 31 s,
+passes 0 to 3 of 24 min 32 s, 14 min 25 s, 3 min 30 s and 4 min 5 s with 682, 254, 247 and 16 violations after
+them, and two short passes to 0. Passes 0 and 1 build a worker for every routing tile of the die, and the router, with
+every start net a regular net, rerouted about 210 start nets beside the new cells while it cleared its markers.
+``detailed_route`` has no option that limits it to a region.
 
-Passes 0 and 1 build a worker for every routing tile of the die; the later passes work only around the markers, which
-is why they are shorter. The markers number some 250 to 350 in the first passes for a handful of new nets, on release
-1.0's ECO and on this one alike, so most of them do not come from the change; their kind was not read, because the
-router prints only their count at this verbosity. ``detailed_route`` (``help detailed_route`` in this OpenROAD) has no
-option that limits its workers to a region, and the ECOs of the kit notes that route only the changed nets do so by
-turning every other net into a special net in a scratch database and splicing the result back, which was not tried.
-The ECO's route therefore walks the whole die like release 1.0's.
+The later runs route the changed nets alone (``eco/hold_wires.tcl``, ``eco/route.tcl``): every other start net
+becomes a special net for the route, with special-wire copies of its segments, vias and patches, so that the router
+reads it as fixed shapes. Five things had to be found on the way, each on this database:
 
-Sign-off of release 1.1
------------------------
+- The router destroys the wire of every net that is not FIXED when it writes its result (read in its writer), so a
+  held net's wire is detached for the route and attached again after it.
+- A special net's global-route guides stop the router (DRT-0218, guide not connected to the design); they are taken
+  off and put back.
+- The router crashed writing access points (segmentation fault in ``dbITerm::setAccessPoint``) for a special net's
+  pins that still named the start database's access points; those pins lose their preferred access points.
+- The router does not check one fixed shape against another. In the second run, held wires that crossed the new cells'
+  own M1, V1 and M2 geometry stayed where they were, and sign-off's LVS found 25 shorts through the new flip-flops and
+  gates; its DRC, which runs on 68 of 338 windows, passed. The third run frees every start net with a shape on a
+  layer where a new cell has geometry, within 0.1 um of it (236 nets), and the router treats those as it treated all
+  nets in the first run.
+- Nor does the router judge a fixed wire's line end against a new wire beside it: sign-off's routing check of the
+  third run found 4 end-of-line markers on M3 there. The fourth run routes a clean result once more, in a fresh
+  session, with every held net that has a shape within 0.2 um of a new wire on its layers freed (2,388 nets), so that
+  the router judges them.
 
-``signoff run signoff/tisza_mae_1_1.toml --record``: 28 checks passed; ``rebuilt`` failed because the 1.1 views were
-not yet committed when it ran (they were committed as ``be8d123`` from this build), and ``goals`` failed on one item::
+A marker that names a held net frees that net for a further run in a fresh session (a second route in the same
+session stopped on DRT-0218). The second run needed one: its first route ended with 5 markers against 4 held nets.
+The third run needed none. Each held wire is compared with its copy after the route, and the stage stops if one
+changed.
 
-    FAIL  goals        5 of 6 items passed, 0 s
-            fail nets_rerouted: 437 (at most 360)
-    SIGNOFF FAIL tisza_mae-1_1 (not signed off): 28 passed; failed: rebuilt, goals; not applicable: antenna, levels,
-    faults, record
+============================== ================ ================ ================
+Figure                         first run        second run       third run
+============================== ================ ================ ================
+routes                         1                2                1
+elapsed                        3,403 s          776 + 614 s      812 s
+peak memory                    25.5 GB          11.0 GB          11.6 GB
+pin access                     6 min 44 s       1 min 34 s (2nd) 3 min 11 s
+nets rerouted (sign-off)       437              not read         284 (third run)
+============================== ================ ================ ================
 
-``frozen`` passed every item (ports, pins, pin order, outline, placement: 0 changes), with cells added 152 (estimate
-171, goal 260), removed 0, resized 0, moved 0, and nets rerouted 437 against the goal of 360. The ECO routed 225
-nets, so the router changed the wires of about 210 start nets beside the new cells while it cleared its markers; the
-estimate counted only the nets whose pins the ECO changed. The goal stays as it was set before the ECO, and the miss
-stands in ``signoff/pending``. A next attempt can legalize the new cells only into sites that no start wire crosses
-on M2, which should leave those neighbours alone.
+The route changes the block's bounding box in the database: it starts at x = 0 after the held-wire route, against
+0.325 um before it, although no wire, cell, pin or obstruction lies below 0.325 um (read by script on the routed
+database). ``write_abstract_lef -bloat_occupied_layers`` takes its obstruction rectangles from that box, so release
+1.1's LEF abstract obstructs the die from x = 0; its pins, size and layers are release 1.0's. Which step of the router
+grows the box was not found.
 
-============================== ===================== =====================
-Figure                         Release 1.0           Release 1.1
-============================== ===================== =====================
-func setup SS / TT / FF (ps)   +6.1 / +103.8 / +155.5 +6.6 / +103.4 / +155.4
-func hold SS / TT / FF (ps)    +24.0 / +14.1 / +7.0   +23.8 / +14.0 / +6.1
-shift setup SS / TT / FF (ps)  +456.6 / +572.3 / +636.1 +457.4 / +571.9 / +636.1
-shift hold SS / TT / FF (ps)   +24.0 / +14.1 / +7.0   +23.8 / +14.0 / +6.1
-synthesized cells              54,225                54,437
-cell area (um2)                7,731.5               7,758.7
-utilization, routed            53.6%                 53.7%
-wire length (um)               407,939               409,342
-power, workload (mW)           100.5                 100.5
-IR drop VDD / VSS              1.36% / 0.88%         1.36% / 0.87%
-port registers, clk SS         25.8 ps               25.7 ps
-hold cells                     2,392                 2,396
-============================== ===================== =====================
+First ECO run (``11d5b28``)
+---------------------------
 
-Every other check passed: equiv and rtl 6 of 6 against the 1.1 RTL, gate simulation 24 of 24, bench 16 of 16,
-coverage 100% of lines and branches, mutants 29 of 30 and 19 of 20, crossings 7 of 7 (the held set's new bits qualified
-into ``cfg_min_score``), routing 0 violations, DRC 0 in the judged rules, LVS 7 of 7, clocks, slack,
-electrical, SDC and exceptions. The worst paths are release 1.0's: functional setup at SS ends at the label port, and
-hold at FF at a window macro's write pin (+6.1 ps, 0.9 ps less than in 1.0). The slack to the box memory's write pin
-behind the new score compare (review row M13) was not read on its own; it is not among the worst paths.
+``make release-1.1-eco`` took 4,201 s and at most 25.5 GB with the same first three stages and a route of every start
+net free (3,403 s). ``signoff run signoff/tisza_mae_1_1.toml --record`` gave 28 checks passed; ``rebuilt`` failed
+because the 1.1 views were not yet committed, and ``goals`` on nets rerouted, 437 against at most 360: the ECO routed
+225 nets, and the router changed the wires of about 210 start nets beside the new cells. Its figures: functional setup
++6.6 / +103.4 / +155.4 ps at SS / TT / FF, hold +23.8 / +14.0 / +6.1 ps in both modes, shift setup +457.4 / +571.9 /
++636.1 ps, 54,437 synthesized cells, cell area 7,758.7 um2, wire length 409,342 um, 100.5 mW. ``make
+release-1.1-checks`` passed.
 
-``make release-1.1-checks`` passed: floorplan (53.7% routed, 16 chains, 15 on ``clk``), slices, LEF, four-state reset
-of the 1.1 RTL, scan shift through all 16 chains of the 1.1 netlist (chain 11: 493 flops, chain 15: 165), SLVT 0%,
-clock (insertion 353.9 ps), clock-tree and hold-cell reports (2,396 hold cells: 4 more than 1.0, all on new paths).
+The new registers were found by name (the 1.0 registers they extend) and the signals they read by structure: the
+ring and instance port signals behind their input and hold buffers, the ``inst_ready`` source ahead of its output
+buffer, the reply registers' D nets and the box memory's write pins ``wdata_in[48..56]``. The score test is an 8-bit
+carry chain (an OR and seven MAJ cells) into an AND in front of ``wdata_in[56]``. Two tries of the early repair failed
+and were changed before the first run: global routes read back from the routed database left trees unbuilt for some
+start nets (RSZ-0074), and hold repair stopped on a path whose loads were all do-not-touch start cells (RSZ-3009).
+The early repair runs on placement estimates, ends its hold check at the new cells only, and leaves the start cells
+free while it inserts buffers; electrical and setup repair, which can resize, run only on the extraction, with the
+start cells do-not-touch.
 
-Not run or open: ``signoff run --release`` on 1.1; one ``make signoff`` at one go on this build; the kind of the
-router's markers; the special-net route of the changed nets only.
+Not run or open
+---------------
 
+- Release 1.1 is not signed off: no run of its configuration has given SIGNOFF PASS with the views of the same run
+  committed. The third run failed ``routing`` (4 end-of-line markers) and ``rebuilt``.
+- ``signoff run --release`` on 1.1 was not run.
+- One ``make signoff`` at one go was not run: release 1.0's half ran at ``3554249`` (SIGNOFF PASS, every project
+  check passing) and the release 1.1 half, which depends on none of release 1.0's sign-off, ran on its own at
+  ``842e533``, in the same clone and build.
+- The kind of the first run's markers was not read; which step of the held-wire route grows the block's bounding box
+  was not found.

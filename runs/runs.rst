@@ -20,6 +20,7 @@ route_final    01fe696  sign-off      +8.5     0        -11.7 (SS)  0         0 
 eco_stage      27bd18b  sign-off      +8.5     0        +4.8 (FF)   0         not run      7,726
 release_1_0    27bd18b  sign-off      +6.1     0        +7.0 (FF)   0         0            7,731
 release_1_1    11d5b28  sign-off      +6.6     0        +6.1 (FF)   0         0            7,759
+release_1_1c   842e533  sign-off      +5.8     0        +7.0 (FF)   0         4            7,759
 ============== ======== ============= ======== ======== =========== ========= ============ ======================
 
 ``bench_mutants`` records the bench and mutants runs on the RTL.
@@ -32,4 +33,6 @@ slew repair with margin at global route (runs/route_final.rst). ``eco_stage`` is
 on the routed database of ``route_final``, judged by sign-off's timing checks only (runs/eco_stage.rst).
 ``release_1_0`` is the whole flow of ``27bd18b`` on the RTL with the new label-tile hand-over, from a clean clone
 (runs/release_1_0.rst). ``release_1_1`` is the MIN_SCORE ECO of ``11d5b28`` on release 1.0's final database as a clean
-clone of ``c5ec114`` rebuilt it, whose sign-off failed its goal of nets rerouted, and ``rebuilt`` until its views were committed (runs/release_1_1.rst).
+clone of ``c5ec114`` rebuilt it, whose sign-off failed its goal of nets rerouted, and ``rebuilt`` until its views were
+committed; ``release_1_1c`` is its third run, with the start nets' wires held, whose sign-off failed ``routing`` on
+4 end-of-line markers and ``rebuilt`` (runs/release_1_1.rst).
