@@ -289,9 +289,11 @@ behind the register that it extends (``threshold[7]``, ``commit_threshold[7]``, 
 sites with every start cell locked. No placement, clock tree or routing of the start design is rebuilt: the new nets
 and the start nets whose pins changed are routed, extracted, repaired in each mode with the start cells held
 unchanged, routed and extracted again, and the stage stops on any negative slack. While the router runs, every other
-net keeps its wires as fixed shapes (``eco/hold_wires.tcl``), so that it routes the changed nets alone; a start net
-that a marker of the router names against the new wires is freed for a further run, with its wires as the router's
-start.
+net keeps its wires as fixed shapes (``eco/hold_wires.tcl``), so that it routes the changed nets alone. The router
+judges neither one fixed shape against another nor a fixed wire's line end, so the start nets with a shape within 0.1
+um of a new cell on that cell's layers stay free, and a clean route is routed once more with the start nets within 0.2
+um of the new wires freed, with their wires as the router's start; a start net that a marker names against the new
+wires is freed for a further run.
 
 The block has no spare cells, so the change uses new cells on the base layers and rewires every layer above. A
 metal-only change would have needed about 40 spare flip-flops and 110 spare gates near the ring node, the

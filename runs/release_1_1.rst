@@ -7,14 +7,15 @@ threads for release 1.0's flow and 12 for the ECO (``ECO_THREADS``). The ECO ran
 ============ ============ ======================================================= ==============================================
 ECO run      Commit       Detailed route                                          Sign-off of 1.1
 ============ ============ ======================================================= ==============================================
-first        ``11d5b28``  every start net free, one run of 3,403 s, 25.5 GB        FAIL: goal of at most 360 nets rerouted (437)
-second       ``3554249``  start nets held, two runs of 776 s and 614 s, 11.0 GB    FAIL: LVS, 25 shorts of held wires into new
+first        ``11d5b28``  every start net free, one run of 3,403 s, 25.5 GB       FAIL: goal of at most 360 nets rerouted (437)
+second       ``3554249``  start nets held, two runs of 776 s and 614 s, 11.0 GB   FAIL: LVS, 25 shorts of held wires into new
                                                                                   cells (stopped after LVS)
-third        ``842e533``  start nets held except 236 at the new cells, one run of  FAIL: routing, 4 end-of-line markers on M3
+third        ``842e533``  start nets held except 236 at the new cells, one run of FAIL: routing, 4 end-of-line markers on M3
                           812 s, 11.6 GB                                          between a held wire's end and a new wire;
                                                                                   goals pass (284 nets rerouted)
-fourth       ``5df15cb``  as the third, then a second run with the held nets      not recorded in this commit
-                          beside the new wires freed
+fourth       ``5df15cb``  as the third (835 s), then a second run from its result ``--release``: FAIL on one goal, 361 nets
+                          with 2,369 held nets beside the new wires freed (952    rerouted against at most 360; 30 other checks
+                          s), 17.0 GB                                             pass, ``routing`` and ``rebuilt`` included
 ============ ============ ======================================================= ==============================================
 
 Release 1.0 in the same clone
@@ -89,8 +90,6 @@ IR drop VDD                      1.36%                      1.36%
 port registers, clk SS           25.8 ps                    25.8 ps
 ================================ ========================== ==========================
 
-``runs/release_1_1.png`` is this run's final layout, as ``make release-1.1-views`` drew it.
-
 ``make release-1.1-checks`` passed: floorplan (53.7%), slices, LEF, four-state reset of the 1.1 RTL, scan shift
 through all 16 chains of the 1.1 netlist (chain 11: 493 flops, chain 15: 165 on ``ring_clk``), SLVT 0%, clock
 (insertion 354.0 ps), clock-tree and hold-cell reports (2,396 hold cells).
@@ -98,8 +97,50 @@ through all 16 chains of the 1.1 netlist (chain 11: 493 flops, chain 15: 165 on 
 The fourth run
 --------------
 
-The fourth run, at ``5df15cb``, started at 02:30 UTC on 2026-12-25 in the same clone, with the release 1.1 half of
-``make signoff`` as for the third. Its result is not recorded in this commit.
+At ``5df15cb`` the release 1.1 half of ``make signoff`` ran again from 02:30 UTC on 2026-12-25 (``make
+release-1.1-synth release-1.1-views``); make reran the ECO from its route stage. The route took two runs: the first,
+as in the third run, ended clean after 835 s; the second started from its result with the 2,369 held nets that have a
+shape within 0.2 um of a new wire on its layers freed, found 17 markers among them in its first pass and ended with 0
+after its third, in 952 s at 17.0 GB. Repair found nothing in either mode, and no net was left to reroute. The ECO's
+stages took 2,540 s in all (the first three, 327 s, stood from the second run, with the same inputs), at most 17.0 GB.
+
+Once the views were built (03:19 UTC), the plain ``signoff run`` of the script was stopped after its first checks, the
+SS and FF timing models were committed (``bbe936f``; the LEF equals ``ae81744``'s), the clone was fast-forwarded, and
+``signoff run signoff/tisza_mae_1_1.toml --release`` ran beside ``make release-1.1-checks``
+(``../drive_release.sh``). The result::
+
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail nets_rerouted: 361 (at most 360)
+    SIGNOFF FAIL tisza_mae-1_1 (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
+
+Every other check passed, with the release bars: lock, rebuilt 3 of 3, size, structure, crossings 7 of 7, design,
+bench 16 of 16, placement, equiv 6 of 6 and rtl 6 of 6 against the 1.1 RTL, coverage 100% of lines and branches,
+frozen 5 of 5, grid, parasitics, electrical, corners, slack 36 of 36, LVS 7 of 7, macros, routing 6 of 6 (0
+violations), exceptions, constrained, clocks, SDC, gate simulation 24 of 24, power, mutants 29 of 30 and 19 of 20, DRC
+0 in the judged rules, IR drop, record 17 of 17. Cells added 152, removed 0, resized 0, moved 0. The second route
+rerouted 77 of the nets that it freed beside the new wires while it cleared its markers, which the estimate (225 nets
+and their pins' nets) left out, and the total passed the goal by one net. The goal stays as it was set before the ECO,
+and the miss is listed in ``signoff/pending``.
+
+================================ ========================== ==========================
+Figure                           Release 1.0                Release 1.1, fourth run
+================================ ========================== ==========================
+func setup SS / TT / FF (ps)     +6.1 / +103.8 / +155.5     +6.0 / +103.8 / +155.5
+func hold SS / TT / FF (ps)      +24.0 / +14.1 / +7.0       +23.8 / +13.9 / +7.0
+shift setup SS / TT / FF (ps)    +456.6 / +572.3 / +636.1   +456.6 / +572.2 / +636.1
+shift hold SS / TT / FF (ps)     +24.0 / +14.1 / +7.0       +23.8 / +13.9 / +7.0
+synthesized cells                54,225                     54,437
+cell area (um2)                  7,731.5                    7,758.7
+wire length (um)                 407,939                    409,345
+power, workload (mW)             100.5                      100.5
+IR drop VDD                      1.36%                      1.36%
+port registers, clk SS           25.8 ps                    25.8 ps
+================================ ========================== ==========================
+
+``make release-1.1-checks`` passed again on this database: floorplan (53.7%), slices, LEF, four-state reset, scan
+shift through all 16 chains (chain 11: 493 flops, chain 15: 165), SLVT 0%, clock (insertion 354.0 ps), clock-tree and
+hold-cell reports (2,396 hold cells). ``runs/release_1_1.png`` is this build's final layout after the third run; the
+fourth run changed only wires.
 
 The detailed route
 ------------------
@@ -107,17 +148,17 @@ The detailed route
 Release 1.0's post-route ECO added 4 buffers and rerouted 8 nets, and its detailed route still took 52 min 43 s and
 23.7 GB:
 
-============================== ========== ===================================================
-Step                           Elapsed    Work
-============================== ========== ===================================================
-pin access                     4 min 37 s every unique instance pattern of the design
+============================== =========== ===================================================
+Step                           Elapsed     Work
+============================== =========== ===================================================
+pin access                     4 min 37 s  every unique instance pattern of the design
 track assignment               21 s
-pass 0                         19 min 8 s 355 violations after it
+pass 0                         19 min 8 s  355 violations after it
 pass 1                         19 min 33 s 261
-pass 2                         6 min 17 s 256
-pass 3                         6 min 3 s  3
-last pass                      1 min 39 s 0
-============================== ========== ===================================================
+pass 2                         6 min 17 s  256
+pass 3                         6 min 3 s   3
+last pass                      1 min 39 s  0
+============================== =========== ===================================================
 
 The first 1.1 run's route of 225 nets took 46 min 48 s and 24.9 GB: pin access 6 min 44 s, track assignment 31 s,
 passes 0 to 3 of 24 min 32 s, 14 min 25 s, 3 min 30 s and 4 min 5 s with 682, 254, 247 and 16 violations after
@@ -147,7 +188,7 @@ reads it as fixed shapes. Five things had to be found on the way, each on this d
 
 A marker that names a held net frees that net for a further run in a fresh session (a second route in the same
 session stopped on DRT-0218). The second run needed one: its first route ended with 5 markers against 4 held nets.
-The third run needed none. Each held wire is compared with its copy after the route, and the stage stops if one
+The third run needed none; the fourth needed its check run beside the new wires. Each held wire is compared with its copy after the route, and the stage stops if one
 changed.
 
 ============================== ================ ================ ================
@@ -157,7 +198,7 @@ routes                         1                2                1
 elapsed                        3,403 s          776 + 614 s      812 s
 peak memory                    25.5 GB          11.0 GB          11.6 GB
 pin access                     6 min 44 s       1 min 34 s (2nd) 3 min 11 s
-nets rerouted (sign-off)       437              not read         284 (third run)
+nets rerouted (sign-off)       437              not read         284
 ============================== ================ ================ ================
 
 The route changes the block's bounding box in the database: it starts at x = 0 after the held-wire route, against
@@ -190,11 +231,11 @@ start cells do-not-touch.
 Not run or open
 ---------------
 
-- Release 1.1 is not signed off: no run of its configuration has given SIGNOFF PASS with the views of the same run
-  committed. The third run failed ``routing`` (4 end-of-line markers) and ``rebuilt``.
-- ``signoff run --release`` on 1.1 was not run.
+- Release 1.1 is not signed off: ``signoff run --release`` at ``5df15cb`` failed its own goal of at most 360 nets
+  rerouted, at 361 (``signoff/pending``). A route that frees fewer nets beside the new wires, or only those whose
+  shapes come within the kit's end-of-line reach of a new wire's end, would reroute fewer; it was not tried.
 - One ``make signoff`` at one go was not run: release 1.0's half ran at ``3554249`` (SIGNOFF PASS, every project
-  check passing) and the release 1.1 half, which depends on none of release 1.0's sign-off, ran on its own at
-  ``842e533``, in the same clone and build.
+  check passing), and the release 1.1 half at ``5df15cb`` ran as its make rules and then as ``signoff run --release``
+  with the checks, in the same clone and build.
 - The kind of the first run's markers was not read; which step of the held-wire route grows the block's bounding box
   was not found.

@@ -4,24 +4,25 @@ Runs
 One row a run that reached a stage. Setup slack is at SS and hold slack at the corner stated, with 5% derate and 27 ps
 setup uncertainty.
 
-============== ======== ============= ======== ======== =========== ========= ============ ======================
-Run            Commit   Stage         WNS (ps) TNS (ps) Hold (ps)   Overflow  DRC markers  Cell area (um2)
-============== ======== ============= ======== ======== =========== ========= ============ ======================
-synth_lanes    96c9462  synthesis     n/a      n/a      n/a         n/a       n/a          6,645 (32), 5,233 (16)
-place_first    96c9462  placement     +39.3    0        +5.2 (SS)   n/a       n/a          6,763
-place_scan     1ddb2a1  placement     +77.4    0        +11.5 (SS)  n/a       n/a          7,332
-grt_first      3fb24df  global route  +2.8     0        +12.0 (FF)  0         not routed   8,161
-route_first    53c2db5  detailed route +14.9   0        -6.5 (FF)   0         0            8,161
-cts_leaves     dfe204b  clock tree    +1.3     0        +11.4 (FF)  n/a       n/a          7,815
-route_second   dfe204b  sign-off      +16.4    0        -54.1 (SS)  0         0            7,731
-route_outline  5d447ac  sign-off      +13.5    0        -51.8 (SS)  0         0            7,724
-route_grid     5d447ac  sign-off      +8.4     0        -11.9 (SS)  0         0            7,724
-route_final    01fe696  sign-off      +8.5     0        -11.7 (SS)  0         0            7,725
-eco_stage      27bd18b  sign-off      +8.5     0        +4.8 (FF)   0         not run      7,726
-release_1_0    27bd18b  sign-off      +6.1     0        +7.0 (FF)   0         0            7,731
-release_1_1    11d5b28  sign-off      +6.6     0        +6.1 (FF)   0         0            7,759
-release_1_1c   842e533  sign-off      +5.8     0        +7.0 (FF)   0         4            7,759
-============== ======== ============= ======== ======== =========== ========= ============ ======================
+============== ======== ============== ======== ======== =========== ========= ============ ======================
+Run            Commit   Stage          WNS (ps) TNS (ps) Hold (ps)   Overflow  DRC markers  Cell area (um2)
+============== ======== ============== ======== ======== =========== ========= ============ ======================
+synth_lanes    96c9462  synthesis      n/a      n/a      n/a         n/a       n/a          6,645 (32), 5,233 (16)
+place_first    96c9462  placement      +39.3    0        +5.2 (SS)   n/a       n/a          6,763
+place_scan     1ddb2a1  placement      +77.4    0        +11.5 (SS)  n/a       n/a          7,332
+grt_first      3fb24df  global route   +2.8     0        +12.0 (FF)  0         not routed   8,161
+route_first    53c2db5  detailed route +14.9    0        -6.5 (FF)   0         0            8,161
+cts_leaves     dfe204b  clock tree     +1.3     0        +11.4 (FF)  n/a       n/a          7,815
+route_second   dfe204b  sign-off       +16.4    0        -54.1 (SS)  0         0            7,731
+route_outline  5d447ac  sign-off       +13.5    0        -51.8 (SS)  0         0            7,724
+route_grid     5d447ac  sign-off       +8.4     0        -11.9 (SS)  0         0            7,724
+route_final    01fe696  sign-off       +8.5     0        -11.7 (SS)  0         0            7,725
+eco_stage      27bd18b  sign-off       +8.5     0        +4.8 (FF)   0         not run      7,726
+release_1_0    27bd18b  sign-off       +6.1     0        +7.0 (FF)   0         0            7,731
+release_1_1    11d5b28  sign-off       +6.6     0        +6.1 (FF)   0         0            7,759
+release_1_1c   842e533  sign-off       +5.8     0        +7.0 (FF)   0         4            7,759
+release_1_1d   5df15cb  sign-off       +6.0     0        +7.0 (FF)   0         0            7,759
+============== ======== ============== ======== ======== =========== ========= ============ ======================
 
 ``bench_mutants`` records the bench and mutants runs on the RTL.
 
@@ -35,4 +36,5 @@ on the routed database of ``route_final``, judged by sign-off's timing checks on
 (runs/release_1_0.rst). ``release_1_1`` is the MIN_SCORE ECO of ``11d5b28`` on release 1.0's final database as a clean
 clone of ``c5ec114`` rebuilt it, whose sign-off failed its goal of nets rerouted, and ``rebuilt`` until its views were
 committed; ``release_1_1c`` is its third run, with the start nets' wires held, whose sign-off failed ``routing`` on
-4 end-of-line markers and ``rebuilt`` (runs/release_1_1.rst).
+4 end-of-line markers and ``rebuilt``, and ``release_1_1d`` its fourth, whose ``signoff run --release`` failed only its
+goal of nets rerouted, 361 against 360 (runs/release_1_1.rst).
