@@ -79,7 +79,7 @@ $(R11_FLOW)/5_4_eco_shift_early.odb: $(R11_FLOW)/5_4_eco_repair.stamp
 # session while a run asks for one (eco/route.tcl); $(1) from, $(2) to, $(3) more settings.
 define R11_ROUTE
 rm -f $(R11_FLOW)/$(2)_run*; \
-for attempt in 1 2 3; do \
+for attempt in 1 2 3 4 5 6; do \
   rm -f $(R11_FLOW)/$(2).retry; \
   ECO_FROM=$(1) ECO_TO=$(2) ECO_ATTEMPT=$$attempt ECO_START_CELLS=5_4_eco_logic_start_cells.txt $(3) \
     $(R11_RUN) $(2)_run$$attempt $(R11_OPENROAD) eco/route.tcl && break; \

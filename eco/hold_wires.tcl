@@ -247,25 +247,59 @@ proc release_wires {block held} {
 
 # The router does not judge the end of a fixed wire either: at sign-off an end-of-line rule on M3
 # failed between a held wire's end and a new wire beside it (4 markers, release run of 842e533).
-# Returns the held nets (in `held`, from hold_wires) with a shape on a layer of a new wire, within
-# `halo` of it; `wired` names the nets whose wires were routed.
-proc held_near_wires {block held wired halo} {
+# So a clean route is checked with every wire regular, by the router's own checker over the box
+# of the new wires (`wired` names their nets) grown by `halo`, and the nets that a marker names
+# together with a new wire's net are returned. Other markers are left to sign-off's routing
+# check: on the routed database's grid this checker also marks shapes that sign-off passes (over
+# the same box, 88 markers on release 1.0's final database, 77 of them naming one net), and the
+# router judged every pair of free nets itself. Net names stay as the report gives them, which is
+# how the database spells them.
+proc held_against_wires {block wired halo report} {
   set tech [[$block getDb] getTech]
-  set boxes {}
+  set x1 ""
   foreach name $wired {
     set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [wire_shapes $wire] {
-        lappend boxes [shape_box $shape $tech]
+    if {$wire eq "NULL"} {
+      error "hold wires: new net $name has no wire"
+    }
+    foreach shape [wire_shapes $wire] {
+      lassign [shape_box $shape $tech] sx1 sy1 sx2 sy2
+      if {$x1 eq ""} {
+        lassign [list $sx1 $sy1 $sx2 $sy2] x1 y1 x2 y2
       }
+      lassign [list [expr {min($x1, $sx1)}] [expr {min($y1, $sy1)}] [expr {max($x2, $sx2)}] \
+        [expr {max($y2, $sy2)}]] x1 y1 x2 y2
     }
   }
-  set bins [box_index $boxes $halo]
-  set near {}
-  dict for {name kept} $held {
-    if {[near_boxes [lindex $kept 0] $bins $tech]} {
-      lappend near $name
+  if {$x1 eq ""} {
+    error "hold wires: no new wire to check"
+  }
+  set box [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+  drt::check_drc -box $box -output_file $report -marker_name eco_check
+  set category [$block findMarkerCategory eco_check]
+  if {$category eq "NULL"} {
+    error "hold wires: the router's check left no marker category"
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set markers [regexp -all -inline -line {^\s*srcs:.*$} $text]
+  if {[llength $markers] != [$category getMarkerCount]} {
+    error "hold wires: [llength $markers] markers read from $report, the router counted [$category getMarkerCount]"
+  }
+  set new [dict create]
+  foreach name $wired {
+    dict set new $name 1
+  }
+  set against {}
+  foreach line $markers {
+    set nets [lmap source [regexp -all -inline {\S+} [string range $line [string first : $line]+1 end]] {
+      expr {[regexp {^net:(.+)$} $source -> name] ? $name : [continue]}
+    }]
+    set others [lmap name $nets {expr {[dict exists $new $name] ? [continue] : $name}}]
+    if {[llength $others] < [llength $nets]} {
+      lappend against {*}$others
     }
   }
-  return $near
+  return [list [lsort -unique $against] [llength $markers] $box]
 }
