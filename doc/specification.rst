@@ -291,9 +291,10 @@ and the start nets whose pins changed are routed, extracted, repaired in each mo
 unchanged, routed and extracted again, and the stage stops on any negative slack. While the router runs, every other
 net keeps its wires as fixed shapes (``eco/hold_wires.tcl``), so that it routes the changed nets alone. The router
 judges neither one fixed shape against another nor a fixed wire's line end, so the start nets with a shape within 0.1
-um of a new cell on that cell's layers stay free, and a clean route is routed once more with the start nets within 0.2
-um of the new wires freed, with their wires as the router's start; a start net that a marker names against the new
-wires is freed for a further run.
+um of a new cell on that cell's layers stay free, and a clean route is checked in a session of its own by the router's
+checker over the new wires' box, with every wire regular: a start net that a marker names together with a new wire's
+net is freed, with its wires as the router's start, and the route runs again and is checked again. A start net that a
+router marker names against the new wires is freed the same way.
 
 The block has no spare cells, so the change uses new cells on the base layers and rewires every layer above. A
 metal-only change would have needed about 40 spare flip-flops and 110 spare gates near the ring node, the

@@ -2,7 +2,7 @@ Release 1.1: the MIN_SCORE ECO
 ===============================
 
 Release 1.1 was built in a clean clone of main in ``/var/cache/tisza_mae/rel``, with an empty build folder, at 8
-threads for release 1.0's flow and 12 for the ECO (``ECO_THREADS``). The ECO ran four times there.
+threads for release 1.0's flow and 12 for the ECO (``ECO_THREADS``). The ECO ran five times there.
 
 ============ ============ ======================================================= ==============================================
 ECO run      Commit       Detailed route                                          Sign-off of 1.1
@@ -16,6 +16,9 @@ third        ``842e533``  start nets held except 236 at the new cells, one run o
 fourth       ``5df15cb``  as the third (835 s), then a second run from its result ``--release``: FAIL on one goal, 361 nets
                           with 2,369 held nets beside the new wires freed (952    rerouted against at most 360; 30 other checks
                           s), 17.0 GB                                             pass, ``routing`` and ``rebuilt`` included
+fifth        ``6cc6cc9``  as the third (745 s), a check by the router's checker   ``--release`` at ``8f8824d``: SIGNOFF PASS, 31
+                          (86 s), a second route with the one net that it named   checks; 285 nets rerouted against at most 360
+                          freed (701 s), and a check again (82 s); 13.3 GB
 ============ ============ ======================================================= ==============================================
 
 Release 1.0 in the same clone
@@ -139,8 +142,77 @@ port registers, clk SS           25.8 ps                    25.8 ps
 
 ``make release-1.1-checks`` passed again on this database: floorplan (53.7%), slices, LEF, four-state reset, scan
 shift through all 16 chains (chain 11: 493 flops, chain 15: 165), SLVT 0%, clock (insertion 354.0 ps), clock-tree and
-hold-cell reports (2,396 hold cells). ``runs/release_1_1.png`` is this build's final layout after the third run; the
-fourth run changed only wires.
+hold-cell reports (2,396 hold cells).
+
+The fifth run
+-------------
+
+At ``6cc6cc9`` the route checks a clean route by the router's own checker and frees only the held nets that a marker
+names against a new wire (next section). The release 1.1 half ran from 05:09 UTC on 2026-12-25 (``make
+release-1.1-synth release-1.1-views``, ``../drive_views.sh``); make reran the ECO from its route stage, and the first
+three stages stood from the second run. ``build/release_1_1/flow/5_5_eco_route.rpt``::
+
+    run 1: route, 225 ECO nets, 152 new cells, 59391 held, 236 free near the cells, 0 freed, router violations 0, 745 s
+    run 2: check over (186.76 0.264 228.101 111.872) um, 93 markers, 1 nets named against a new wire: _42145_, 86 s
+    run 3: route, 225 ECO nets, 152 new cells, 59409 held, 217 free near the cells, 1 freed, router violations 0, 701 s
+    run 4: check over (186.76 0.264 228.101 111.872) um, 89 markers, 0 nets named against a new wire: , 82 s
+    detailed route: 225 ECO nets, 1 held nets freed, 0 stripped
+    func mode, extracted: ss setup 17.0 ps, hold 24.0 ps; ff setup 162.9 ps, hold 7.0 ps
+
+The second route found the 4 markers in its first pass, where ``_42145_`` was now free, and ended with 0 after its
+fourth; 217 start nets were free at the new cells in it, against 236 in the first route (the cause was not read).
+Repair found nothing in either mode, and no net was left to reroute. The route's four
+sessions took 1,776 s (``*.time``: 761, 100, 717 and 198 s with reading and writing), at most 11.5 GB in a route and
+13.3 GB in a check; the ECO's stages 2,633 s in all, the first three 327 s of it. The views were built at 06:01 UTC;
+the SS and FF timing models differ from the fourth run's and were committed (``37e11c5``), and the LEF equals
+``ae81744``'s.
+
+``make signoff`` then ran at one go in the clone at ``37e11c5`` (from 06:02 UTC, ``../drive_signoff.sh``): make
+rebuilt nothing of release 1.0 or of the fifth run. ``signoff run signoff/tisza_mae.toml`` gave SIGNOFF PASS with 30
+checks passed, ``make signoff-checks`` passed every check, and ``make release-1.1-checks`` passed every check
+(floorplan 53.7%, slices, LEF, four-state reset, scan shift through all 16 chains, chain 11 with 493 flops and chain
+15 with 165, SLVT 0%, clock insertion 354.0 ps, 2,396 hold cells). The 1.1 ``signoff run`` passed 30 checks and
+failed ``goals`` only on the row that ``signoff/pending`` still held from the fourth run (``nothing fails under the
+pending row ... remove the row``): ``nets_rerouted`` was 285 against at most 360. The row was removed (``8f8824d``),
+and make signoff's exit status was 2 for that check alone.
+
+Then, at ``8f8824d`` in the same build, ``signoff run signoff/tisza_mae_1_1.toml --release`` (07:02 to 07:23 UTC)::
+
+    PASS  frozen       5 of 5 items passed, 432 s
+    PASS  routing      6 of 6 items passed
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tisza_mae-1_1: 31 passed; not applicable: antenna, levels, faults
+
+Every check passed with the release bars: lock, rebuilt 3 of 3, size, structure, design, crossings 7 of 7, bench 16 of
+16, placement, equiv 6 of 6 and rtl 6 of 6 against the 1.1 RTL, coverage 100% of lines and branches, frozen 5 of 5,
+grid, parasitics, electrical, corners, slack 36 of 36, LVS 7 of 7, exceptions, constrained, clocks, SDC, routing 6 of
+6 (0 violations), macros, power, gate simulation 24 of 24, mutants 29 of 30 and 19 of 20, DRC 0 in the judged rules,
+IR drop, goals 6 of 6, record 17 of 17. Cells added 152, removed 0, resized 0, moved 0; nets rerouted 285, against 284
+in the third run, whose one route had the same inputs as the fifth run's first. Release 1.1 is signed off.
+
+================================ ========================== ==========================
+Figure                           Release 1.0                Release 1.1, fifth run
+================================ ========================== ==========================
+func setup SS / TT / FF (ps)     +6.1 / +103.8 / +155.5     +5.8 / +104.0 / +155.4
+func hold SS / TT / FF (ps)      +24.0 / +14.1 / +7.0       +24.0 / +14.1 / +7.0
+shift setup SS / TT / FF (ps)    +456.6 / +572.3 / +636.1   +456.4 / +572.4 / +636.0
+shift hold SS / TT / FF (ps)     +24.0 / +14.1 / +7.0       +24.0 / +14.1 / +7.0
+synthesized cells                54,225                     54,437
+cell area (um2)                  7,731.5                    7,758.7
+wire length (um)                 407,939                    409,345
+power, workload (mW)             100.5                      100.5
+IR drop VDD                      1.36%                      1.36%
+port registers, clk SS           25.8 ps                    25.8 ps
+================================ ========================== ==========================
+
+``make signoff`` then ran at one go once more, at ``8f8824d`` (07:26 to 08:15 UTC, ``../drive_make_signoff.sh``):
+make rebuilt nothing, ``signoff run signoff/tisza_mae.toml`` gave SIGNOFF PASS with 30 checks, ``signoff run
+signoff/tisza_mae_1_1.toml`` SIGNOFF PASS with 31, ``make signoff-checks`` and ``make release-1.1-checks`` passed every
+check, and make's exit status was 0.
+
+The 1.1 rows of ``runs/signoff.csv`` are the first run's ``--record``; the ``record`` check passed them within its
+tolerance. ``runs/release_1_1.png`` is the fifth run's final layout (``build/release_1_1/flow/6_final.png``).
 
 The detailed route
 ------------------
@@ -183,23 +255,31 @@ reads it as fixed shapes. Five things had to be found on the way, each on this d
   nets in the first run.
 - Nor does the router judge a fixed wire's line end against a new wire beside it: sign-off's routing check of the
   third run found 4 end-of-line markers on M3 there. The fourth run routes a clean result once more, in a fresh
-  session, with every held net that has a shape within 0.2 um of a new wire on its layers freed (2,388 nets), so that
-  the router judges them.
+  session, with every held net that has a shape within 0.2 um of a new wire on its layers freed (2,369 nets), so that
+  the router judges them; it rerouted 77 of them. The fifth run checks a clean route instead, in a session of its
+  own with every wire regular, by the router's own checker (``drt::check_drc``) over the box of the new wires grown by
+  0.2 um, and frees only the held nets that a marker names together with a new wire's net. On the third run's route
+  that check named one net, ``_42145_``, in the 4 markers that sign-off had found, and no other pair of a new and a
+  held net; of its other 89 markers, 79 name one net alone and 10 name two start nets, each pair also marked on
+  release 1.0's final database. Over the same box that database shows 88 markers to this checker (77 naming one
+  net), although sign-off's routing check passes it, so the check acts only on markers between a new and a held
+  wire.
 
 A marker that names a held net frees that net for a further run in a fresh session (a second route in the same
 session stopped on DRT-0218). The second run needed one: its first route ended with 5 markers against 4 held nets.
-The third run needed none; the fourth needed its check run beside the new wires. Each held wire is compared with its copy after the route, and the stage stops if one
-changed.
+The third run needed none; the fourth needed its route beside the new wires, and the fifth a route with one net
+freed, checked again. Each held wire is compared with its copy after the route, and the stage stops if one changed.
 
-============================== ================ ================ ================
-Figure                         first run        second run       third run
-============================== ================ ================ ================
-routes                         1                2                1
-elapsed                        3,403 s          776 + 614 s      812 s
-peak memory                    25.5 GB          11.0 GB          11.6 GB
-pin access                     6 min 44 s       1 min 34 s (2nd) 3 min 11 s
-nets rerouted (sign-off)       437              not read         284
-============================== ================ ================ ================
+============================== ============ ============ ============ ============ ==================
+Figure                         first run    second run   third run    fourth run   fifth run
+============================== ============ ============ ============ ============ ==================
+routes                         1            2            1            2            2, and 2 checks
+elapsed                        3,403 s      776 + 614 s  812 s        835 + 952 s  745 + 701 s routes,
+                                                                                   86 + 82 s checks
+peak memory                    25.5 GB      11.0 GB      11.6 GB      17.0 GB      11.5 GB routes,
+                                                                                   13.3 GB checks
+nets rerouted (sign-off)       437          not read     284          361          285
+============================== ============ ============ ============ ============ ==================
 
 The route changes the block's bounding box in the database: it starts at x = 0 after the held-wire route, against
 0.325 um before it, although no wire, cell, pin or obstruction lies below 0.325 um (read by script on the routed
@@ -231,11 +311,10 @@ start cells do-not-touch.
 Not run or open
 ---------------
 
-- Release 1.1 is not signed off: ``signoff run --release`` at ``5df15cb`` failed its own goal of at most 360 nets
-  rerouted, at 361 (``signoff/pending``). A route that frees fewer nets beside the new wires, or only those whose
-  shapes come within the kit's end-of-line reach of a new wire's end, would reroute fewer; it was not tried.
-- One ``make signoff`` at one go was not run: release 1.0's half ran at ``3554249`` (SIGNOFF PASS, every project
-  check passing), and the release 1.1 half at ``5df15cb`` ran as its make rules and then as ``signoff run --release``
-  with the checks, in the same clone and build.
-- The kind of the first run's markers was not read; which step of the held-wire route grows the block's bounding box
-  was not found.
+- The whole ``make signoff`` from an empty build folder was not run in one session: release 1.0's build of
+  ``c5ec114`` carried over, and make rebuilt nothing in it at ``3554249``, ``37e11c5`` or ``8f8824d``.
+- The kind of the first run's markers was not read; which step of the route grows the block's bounding box was not
+  found. Holding and releasing every start net without a route leaves the box at x = 0.325 um (read by script on the
+  start database), so the growth comes in the detailed route itself.
+- The route's check reads one box around all new wires; an ECO spread over the die would check the whole die, which
+  took 268 s and 34 GB on the third run's route at 8 threads.

@@ -22,6 +22,7 @@ release_1_0    27bd18b  sign-off       +6.1     0        +7.0 (FF)   0         0
 release_1_1    11d5b28  sign-off       +6.6     0        +6.1 (FF)   0         0            7,759
 release_1_1c   842e533  sign-off       +5.8     0        +7.0 (FF)   0         4            7,759
 release_1_1d   5df15cb  sign-off       +6.0     0        +7.0 (FF)   0         0            7,759
+release_1_1e   6cc6cc9  sign-off       +5.8     0        +7.0 (FF)   0         0            7,759
 ============== ======== ============== ======== ======== =========== ========= ============ ======================
 
 ``bench_mutants`` records the bench and mutants runs on the RTL.
@@ -36,5 +37,6 @@ on the routed database of ``route_final``, judged by sign-off's timing checks on
 (runs/release_1_0.rst). ``release_1_1`` is the MIN_SCORE ECO of ``11d5b28`` on release 1.0's final database as a clean
 clone of ``c5ec114`` rebuilt it, whose sign-off failed its goal of nets rerouted, and ``rebuilt`` until its views were
 committed; ``release_1_1c`` is its third run, with the start nets' wires held, whose sign-off failed ``routing`` on
-4 end-of-line markers and ``rebuilt``, and ``release_1_1d`` its fourth, whose ``signoff run --release`` failed only its
-goal of nets rerouted, 361 against 360 (runs/release_1_1.rst).
+4 end-of-line markers and ``rebuilt``, ``release_1_1d`` its fourth, whose ``signoff run --release`` failed only its
+goal of nets rerouted, 361 against 360, and ``release_1_1e`` its fifth, whose ``signoff run --release`` at ``8f8824d``
+gave SIGNOFF PASS with 285 nets rerouted (runs/release_1_1.rst).

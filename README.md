@@ -43,17 +43,17 @@ records of the runs and `runs/runs.rst` their table.
 
 The worst paths by mode and corner and the run's notes are in `runs/release_1_0.rst`.
 
-Release 1.1 differs from release 1.0 only in these figures, from its fourth ECO run at `5df15cb` and its `signoff run
---release` (`runs/release_1_1.rst`, a clean clone whose release 1.0 build at `c5ec114` reproduced every 1.0 figure
-above):
+Release 1.1 differs from release 1.0 only in these figures, from its fifth ECO run at `6cc6cc9` and its `signoff run
+--release` at `8f8824d`, SIGNOFF PASS with 31 checks (`runs/release_1_1.rst`, a clean clone whose release 1.0 build at
+`c5ec114` reproduced every 1.0 figure above):
 
 | Target | Release 1.0 | Release 1.1 | Run |
 |---|---|---|---|
-| setup, func, SS / TT / FF | +6.1 / +103.8 / +155.5 ps | +6.0 / +103.8 / +155.5 ps | sign-off `slack` |
-| hold, both modes, SS / TT / FF | +24.0 / +14.1 / +7.0 ps | +23.8 / +13.9 / +7.0 ps | sign-off `slack` |
+| setup, func, SS / TT / FF | +6.1 / +103.8 / +155.5 ps | +5.8 / +104.0 / +155.4 ps | sign-off `slack` |
+| hold, both modes, SS / TT / FF | +24.0 / +14.1 / +7.0 ps | +24.0 / +14.1 / +7.0 ps | sign-off `slack` |
 | size | 54,225 synthesized | 54,437 synthesized; the ECO added 152 cells (40 scan flops, 108 gates, 4 hold buffers) | sign-off `size`, `frozen` |
 | utilization | 53.6% | 53.7% (7,759 um2 of cells) | `make check-floorplan` |
-| frozen against 1.0's final database | (none) | ports, pins, pin order, outline, placement unchanged; 0 cells moved, removed or resized; 361 nets rerouted against the goal of 360: not met | sign-off `frozen`, `goals` |
+| frozen against 1.0's final database | (none) | ports, pins, pin order, outline, placement unchanged; 0 cells moved, removed or resized; 285 nets rerouted against the goal of at most 360 | sign-off `frozen`, `goals` |
 | scan | 16 chains | 16 chains, chain 11 with 493 flops and chain 15 with 165 | `make check-scan-shift` |
 | coverage, mutants | 99.8% / 99.8%; 29 of 30, 17 of 20 | 100% / 100%; 29 of 30, 19 of 20 | sign-off, CI |
 | hand-off LEF | `views/` | the same pins, size and layers; the obstruction rectangles start at x = 0 instead of 0.325 um (`views/release_1_1/`, with the 1.1 timing models) | sign-off `rebuilt` |
@@ -63,7 +63,7 @@ above):
 | Release | Commit | Signed off | Open |
 |---|---|---|---|
 | 1.0 | `05c2b79` | yes: `make signoff` and `signoff run --release` give SIGNOFF PASS, and every project check passes; rebuilt from a clean clone of `c5ec114` on 2026-12-24 with the same figures (`runs/release_1_1.rst`) | nothing in `signoff/pending`; the items under Known weaknesses below |
-| 1.1 | not signed off; ECO scripts at `5df15cb`, views `bbe936f` | no: `signoff run --release` gives SIGNOFF FAIL on one goal of its own, 361 nets rerouted against the 360 estimated before the ECO (`signoff/pending`); its 30 other checks, `frozen`, `routing` and `rebuilt` included, and every project check pass | the nets-rerouted goal; one `make signoff` at one go (`runs/release_1_1.rst`) |
+| 1.1 | `8f8824d` (ECO scripts `6cc6cc9`, views `37e11c5`) | yes: `signoff run --release` gives SIGNOFF PASS, 31 checks, and every project check passes; `make signoff` at one go at `8f8824d` in the clean clone (release 1.0's build of `c5ec114` carried over, make rebuilt nothing) gave SIGNOFF PASS for both releases and passed every project check | nothing in `signoff/pending`; the items under Known weaknesses below |
 
 Release 1.1 adds the `MIN_SCORE` register (interface manual, Register ring) as an ECO on release 1.0's routed
 database: main builds release 1.0 unchanged, `eco/release_1_1.patch` carries the RTL, model and bench change into a
@@ -80,20 +80,22 @@ outline, and the label-tile hand-over that lets one-pass tiles run at 128 cycles
 runs; constraints for both modes; the Tcl flow through GDS, with scan, clock tree, byte-slice placement, hold repair in
 both modes at global route and a post-route ECO stage that reroutes only the nets that it touches; the project's own
 checks; hand-off views built as one set with a manifest (`make views`), the LEF abstract and SS and FF timing models
-committed in `views/`; the integration manual (`doc/integration.rst`); release 1.1 as an ECO (`eco/`, `signoff/tisza_mae_1_1.toml`), with its review rows, bench cases, views and run record; CI (`make ci`, 31 minutes in a clean clone at `b7e1689` on a machine that was also routing, 9.5 minutes for release 1.0 alone at `6bfeb09`).
+committed in `views/`; the integration manual (`doc/integration.rst`); release 1.1 as an ECO (`eco/`, `signoff/tisza_mae_1_1.toml`), with its review rows, bench cases, views and run record; CI (`make ci`, 39 minutes in a clean clone at `8f8824d` on a machine that was also signing off, 9.5 minutes for release 1.0 alone at `6bfeb09`).
 
-`signoff/pending` holds one row: release 1.1's goal of at most 360 nets rerouted, missed at 361, because the route's
-check beside the new wires rerouted 77 start nets while it cleared its markers, which the estimate left out.
+`signoff/pending` is empty: release 1.0 and release 1.1 are signed off.
 
 Known weaknesses, not failing any check:
 
 - Release 1.0's post-route ECO routes with every start net free, so a few nets take 30 to 60 minutes and 24 GB while
   the router walks the whole die (`runs/eco_stage.rst`). Release 1.1's ECO holds the start nets' wires as fixed shapes
-  instead (`eco/hold_wires.tcl`): 835 s and 11.5 GB for 225 nets, against 3,403 s and 25.5 GB. The router does not
-  judge one fixed shape against another or a fixed wire's line end, so the nets at the new cells are freed and a
-  second run frees those beside the new wires (952 s, 17.0 GB); the first gap gave 25 LVS shorts and the second 4
-  routing markers before they were closed (`runs/release_1_1.rst`). In the held-wire route the block's bounding box
-  grows to x = 0, which widens the LEF abstract's obstructions by 0.325 um at the west edge; the cause was not found.
+  instead (`eco/hold_wires.tcl`): 745 s and 11.5 GB for 225 nets, against 3,403 s and 25.5 GB. The router does not
+  judge one fixed shape against another or a fixed wire's line end, so the nets at the new cells are freed, and a
+  clean route is checked by the router's own checker over the new wires' box (86 s, 13.3 GB) and routed again with
+  the held nets that it names freed (one net, 701 s); the first gap gave 25 LVS shorts and the second 4 routing
+  markers before they were closed (`runs/release_1_1.rst`). The check reads one box around all new wires, so an ECO
+  spread over the die would check the whole die (268 s and 34 GB at 8 threads). In the held-wire route the block's
+  bounding box grows to x = 0, which widens the LEF abstract's obstructions by 0.325 um at the west edge; the cause
+  was not found.
 - Hold repair adds 2,392 cells, 651 of them on scan hops and 1,288 in front of logic gates; the share due to leaf skew
   and to margins was not separated (`runs/quality.rst`).
 - Functional hold at FF is +7.0 ps at the window macros' write pins, whose view is typical only (`runs/quality.rst`).
