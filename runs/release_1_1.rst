@@ -315,6 +315,9 @@ Not run or open
   ``c5ec114`` carried over, and make rebuilt nothing in it at ``3554249``, ``37e11c5`` or ``8f8824d``.
 - The kind of the first run's markers was not read; which step of the route grows the block's bounding box was not
   found. Holding and releasing every start net without a route leaves the box at x = 0.325 um (read by script on the
-  start database), so the growth comes in the detailed route itself.
+  start database). A route of one pass on the held start database (``detailed_route -droute_end_iter 1``) grows it
+  to x = 0, and after that route no special wire, wire of a free net, cell or obstruction lies below 0.325 um (read by
+  a scratch script, not committed), so the growth comes from the router's write of its result, which leaves no shape
+  there.
 - The route's check reads one box around all new wires; an ECO spread over the die would check the whole die, which
   took 268 s and 34 GB on the third run's route at 8 threads.
