@@ -112,23 +112,31 @@ $(FLOW_DIR)/5_2_route.stamp: $(FLOW_DIR)/5_1_grt.odb FORCE
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.stamp
 	$(RUN) 5_2_route openroad -exit -no_splash -no_init flow/detail_route.tcl
 
-# Post-route ECO on the flow's extracted parasitics, functional mode and then shift mode, with a
-# functional check at the end. Only nets whose pins changed are routed again.
+# Post-route ECO on the flow's extracted parasitics, functional mode and then shift mode, each in
+# two rounds, the second only where the first round's extraction still misses; a functional check
+# at the end. Only nets whose pins changed are routed again.
 ECO := flow/route_eco.tcl flow/timing_check.tcl constraints/shift.sdc
+ECO_THREADS := 12
+ECO_RUN = ECO_THREADS=$(ECO_THREADS) $(RUN)
 
 $(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/5_2_route.odb FORCE
-	@$(STAMP) $@ $< $(ROUTED) $(ECO) $(KIT) $(SETTINGS)
+	@$(STAMP) $@ $< $(ROUTED) $(ECO) $(KIT) $(SETTINGS) ECO_THREADS=$(ECO_THREADS)
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp
 	ECO_MODE=func ECO_FROM=5_2_route ECO_TO=5_3_eco_func \
-	  $(RUN) 5_3_eco_func openroad -exit -no_splash -no_init flow/route_eco.tcl
-	ECO_MODE=shift ECO_FROM=5_3_eco_func ECO_TO=5_3_eco_shift \
-	  $(RUN) 5_3_eco_shift openroad -exit -no_splash -no_init flow/route_eco.tcl
-	MODE=func TIMING_DB=5_3_eco_shift.odb TIMING_SPEF=5_3_eco_shift.spef TIMING_STAGE=5_3_eco_func_check \
+	  $(ECO_RUN) 5_3_eco_func openroad -exit -no_splash -no_init flow/route_eco.tcl
+	ECO_MODE=func ECO_FROM=5_3_eco_func ECO_TO=5_3_eco_func2 ECO_ONLY_IF_MISSED=1 \
+	  $(ECO_RUN) 5_3_eco_func2 openroad -exit -no_splash -no_init flow/route_eco.tcl
+	ECO_MODE=shift ECO_FROM=5_3_eco_func2 ECO_TO=5_3_eco_shift \
+	  $(ECO_RUN) 5_3_eco_shift openroad -exit -no_splash -no_init flow/route_eco.tcl
+	ECO_MODE=shift ECO_FROM=5_3_eco_shift ECO_TO=5_3_eco_shift2 ECO_ONLY_IF_MISSED=1 \
+	  $(ECO_RUN) 5_3_eco_shift2 openroad -exit -no_splash -no_init flow/route_eco.tcl
+	MODE=func TIMING_DB=5_3_eco_shift2.odb TIMING_SPEF=5_3_eco_shift2.spef TIMING_STAGE=5_3_eco_func_check \
 	  $(RUN) 5_3_eco_func_check openroad -exit -no_splash -no_init flow/timing_check.tcl
-	cat $(FLOW_DIR)/5_3_eco_func.rpt $(FLOW_DIR)/5_3_eco_shift.rpt $(FLOW_DIR)/5_3_eco_func_check_summary.rpt \
+	cat $(FLOW_DIR)/5_3_eco_func.rpt $(FLOW_DIR)/5_3_eco_func2.rpt $(FLOW_DIR)/5_3_eco_shift.rpt \
+	  $(FLOW_DIR)/5_3_eco_shift2.rpt $(FLOW_DIR)/5_3_eco_func_check_summary.rpt \
 	  $(FLOW_DIR)/5_3_eco_*.time > $(FLOW_DIR)/5_3_eco.rpt
-	mv $(FLOW_DIR)/5_3_eco_shift.odb $@
+	mv $(FLOW_DIR)/5_3_eco_shift2.odb $@
 
 # fill, final database, DEF, netlist and parasitics
 $(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE

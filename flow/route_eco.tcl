@@ -5,6 +5,8 @@ source flow/slice_bands.tcl
 set mode $::env(ECO_MODE)
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
+# The stage runs alone, so its detailed route takes more threads than the flow's other stages.
+set_thread_count $::env(ECO_THREADS)
 set report $flow_dir/${to}_checks.rpt
 file delete $report
 set start [clock seconds]
@@ -50,6 +52,20 @@ puts $handle [format "%s mode before: %s; slew and capacitance violations %d" $m
   [electrical_violations]]
 close $handle
 
+# A second round repairs only what the first round's extraction shows missed.
+if {[info exists ::env(ECO_ONLY_IF_MISSED)] && [corners_met 0]} {
+  set handle [open $flow_dir/$to.rpt a]
+  puts $handle "repair: not run, $mode mode met at both corners; nets rerouted 0"
+  puts $handle [format "runtime %d s" [expr {[clock seconds] - $start}]]
+  close $handle
+  file copy -force $flow_dir/$from.odb $flow_dir/$to.tmp.odb
+  file copy -force $flow_dir/$from.spef $flow_dir/$to.spef
+  report_stage $to
+  check_constraints $report
+  file rename -force $flow_dir/$to.tmp.odb $flow_dir/$to.odb
+  exit
+}
+
 # the database as routed
 set masters [dict create]
 set places [dict create]
@@ -79,9 +95,13 @@ if {$mode eq "func"} {
   unset_case_analysis [get_ports scan_en]
 }
 set hold_margin 4
+# Hold buffers go only where setup keeps this much slack. In release 1.2's first run one HB4xp67
+# (103 ps at SS) went onto a path that the repair's estimate left met, and the extraction after its
+# reroute read -1.8 ps (upsampler.issue_desc[5], runs/release_1_2.rst).
+set setup_margin 10
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
