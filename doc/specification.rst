@@ -360,6 +360,12 @@ from the measured gap between the flow's estimate and sign-off's extraction (run
 clock pins take an extra margin only where that gap was measured at them. Hold buffers are chosen for their delay per
 area. Scan chains stay ordered by clock leaf, so that a hop between two flops crosses a leaf only where the chain must.
 
+The post-route stage runs two rounds in each mode, functional mode first. The first round repairs slew, setup and hold
+(4 ps of hold margin) on the flow's extraction, routes again only the nets whose pins changed or moved, and extracts
+again; the second round repairs and routes only where that extraction still misses at SS or FF. A hold buffer goes only
+where the path keeps 10 ps of setup slack, because a delay cell that adds about 100 ps at SS can take a path with no more
+slack than that below zero once its net is routed (run record *Release 1.2*, first run).
+
 Release 1.1: minimum score
 --------------------------
 

@@ -265,6 +265,22 @@ there.
 case on its routed database and sign-off's activity file of that run) passed: every project check, the three new
 clock-tree and hold checks among them, failed on its own bad input.
 
+Post-route repair in two rounds
+-------------------------------
+
+On the first run's repaired database (``5_3_eco_func``, its own extraction), ``report_checks`` at SS reads the one
+setup miss, ``upsampler.issue_desc[5]`` at -1.8 ps, through ``hold6147``, an HB4xp67 that the repair put on the path
+and that adds 103.3 ps at SS; the next endpoint has +25.1 ps. The hold miss at FF, ``inst_ingest.beat_data_q[51]`` at
+-2.6 ps, is a port path (``inst_data[51]``, one input buffer, the register) that the repair did not touch, and
+``inst_ingest.frame_threshold[3]/SI`` reads -0.4 ps. One round leaves what its own reroute moves, so the stage now
+runs a second round in each mode, which repairs and routes again only where the first round's extraction still misses,
+and a hold buffer goes only where setup keeps 10 ps of slack (``-setup_margin``). The repair's detailed route, which
+spent 45 of its 55 minutes in two whole-die iterations at 8 threads, runs on 12, since the stage runs alone.
+
+The second round's script was run on the first run's repaired database as far as its detailed route and stopped
+there: it resized one cell (setup back to +35.7 ps at SS on its estimate) and added 5 hold buffers (hold +4.4 ps on
+its estimate), with one net to route globally.
+
 Open
 ----
 
