@@ -47,6 +47,98 @@ proc destroy_wire {net} {
   }
 }
 
+# hold misses at SS and FF on the current parasitics: endpoint pin, worst hold slack and worst setup
+# slack at SS, in ps
+proc hold_misses {} {
+  set misses [dict create]
+  foreach scene {ss ff} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 100000 \
+        -endpoint_path_count 1] {
+      set pin [get_full_name [$path_end pin]]
+      set slack [sta::time_sta_ui [$path_end slack]]
+      if {![dict exists $misses $pin] || $slack < [lindex [dict get $misses $pin] 0]} {
+        dict set misses $pin [list $slack]
+      }
+    }
+  }
+  dict for {pin values} $misses {
+    # an endpoint without a setup check takes any cell
+    set setup 1e6
+    if {[llength [get_pins -quiet $pin]]} {
+      set path_end [lindex [find_timing_paths -path_delay max -scenes ss -to [get_pins $pin]] 0]
+      if {$path_end ne ""} {
+        set setup [sta::time_sta_ui [$path_end slack]]
+      }
+    }
+    dict set misses $pin [list [lindex $values 0] $setup]
+  }
+  return $misses
+}
+
+# an inserted cell's delay from A to Y, in ps, at one scene
+proc cell_delay {name scene kind} {
+  sta::redirect_string_begin
+  report_dcalc -from [get_pins $name/A] -to [get_pins $name/Y] -scene $scene -$kind
+  set text [sta::redirect_string_end]
+  set delays [regexp -all -inline {Delay = ([-0-9.]+)} $text]
+  if {![llength $delays]} {
+    error "eco: no delay from $name/A to $name/Y at $scene"
+  }
+  set values [lmap {match value} $delays {set value}]
+  tcl::mathfunc::max {*}$values
+}
+
+# One delay cell in front of each missing endpoint, beside it: the smallest cell whose delay at FF
+# covers the miss and the hold margin and whose delay at SS leaves the setup margin. An endpoint
+# that no cell serves keeps its miss and is reported.
+proc mend_hold {misses hold_margin setup_margin prefix} {
+  global vt
+  set candidates [lmap cell {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {string cat $cell _ASAP7_75t_ $vt}]
+  set report {}
+  set index 0
+  dict for {pin values} $misses {
+    lassign $values hold setup
+    if {[llength [get_pins -quiet $pin]] == 0} {
+      lappend report [format "%s: hold %.1f ps, a port, not mended" $pin $hold]
+      continue
+    }
+    set need [expr {$hold_margin - $hold}]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell [lindex $candidates 0] -load_pins [get_pins $pin] -buffer_name ${prefix}${index}_ \
+      -net_name ${prefix}${index}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr index
+    # the tool may number the name that it was given, so the cell is found as the endpoint's driver
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    set name [get_full_name [get_cells -of_objects $driver]]
+    if {![string match $prefix* $name]} {
+      error "eco: $pin is not driven by the inserted cell but by $name"
+    }
+    set chosen ""
+    foreach cell $candidates {
+      replace_cell $name $cell
+      set fast [cell_delay $name ff min]
+      set slow [cell_delay $name ss max]
+      if {$slow + $setup_margin > $setup} {
+        break
+      }
+      set chosen $cell
+      if {$fast >= $need} {
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      remove_buffers $name
+      lappend report [format "%s: hold %.1f ps, setup %.1f ps, no cell fits" $pin $hold $setup]
+      continue
+    }
+    replace_cell $name $chosen
+    lappend report [format "%s: hold %.1f ps, setup %.1f ps, %s %s (%.1f ps at FF, %.1f ps at SS)" $pin $hold \
+      $setup $name $chosen [cell_delay $name ff min] [cell_delay $name ss max]]
+  }
+  return $report
+}
+
 set handle [open $flow_dir/$to.rpt w]
 puts $handle [format "%s mode before: %s; slew and capacitance violations %d" $mode [corner_slacks] \
   [electrical_violations]]
@@ -64,6 +156,14 @@ if {[info exists ::env(ECO_ONLY_IF_MISSED)] && [corners_met 0]} {
   check_constraints $report
   file rename -force $flow_dir/$to.tmp.odb $flow_dir/$to.odb
   exit
+}
+
+# The residual round works on the hold misses that the extraction reads, before any repair command
+# re-estimates the nets that it tries: in release 1.2's second run, repair_timing read three misses
+# of the first round's extraction (-4.6 ps at FF) as met after its trials, and added nothing.
+set residual [info exists ::env(ECO_ONLY_IF_MISSED)]
+if {$residual} {
+  set misses [hold_misses]
 }
 
 # the database as routed
@@ -99,9 +199,14 @@ set hold_margin 4
 # (103 ps at SS) went onto a path that the repair's estimate left met, and the extraction after its
 # reroute read -1.8 ps (upsampler.issue_desc[5], runs/release_1_2.rst).
 set setup_margin 10
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+if {$residual} {
+  repair_timing -setup -verbose
+  set residual_cells [mend_hold $misses $hold_margin $setup_margin hold_${mode}_]
+} else {
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -setup -verbose
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+}
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -164,6 +269,12 @@ set overflow [expr {[dict size $touched] ? [overflow $routing] : 0}]
 set handle [open $flow_dir/$to.rpt a]
 puts $handle [format "repair (hold margin %d ps): %d cells added, %d resized, %d removed, %d fillers removed" \
   $hold_margin [llength $added] [llength $resized] $removed $fillers]
+if {$residual} {
+  puts $handle "residual hold misses on the extraction: [dict size $misses]"
+  foreach line $residual_cells {
+    puts $handle "  $line"
+  }
+}
 close $handle
 if {$overflow > 0} {
   error "eco: global route overflow $overflow"
