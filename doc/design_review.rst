@@ -283,7 +283,7 @@ Rows P1 to P7 come from the plan's own reading and were fixed in the plan before
 Clock tree section, its budgets and the script that builds the top (``flow/clock_tree.tcl``) were then read by a
 reviewer new to the work, by reading and reasoning only, before the flow changes landed, hunting failing cases in shift
 mode, the ring clock, macro hold, the port registers, the clock gates' enables, OCV and the power figures; rows C1 to
-C14 come from that reading.
+C14 come from that reading, and rows R1 and R2 from the runs.
 
 .. list-table::
    :header-rows: 1
@@ -422,3 +422,18 @@ C14 come from that reading.
      - none
      - The check fails on it, and the tree builder adds no dummy loads.
      - ``make check-clock-loads``
+   * - R1
+     - One post-route repair round leaves misses that its own reroute moves: in the first run, setup -1.8 ps at SS
+       through a 103 ps hold buffer on a path with little more slack, and hold -2.6 ps at FF.
+     - high
+     - Two rounds in each mode, the second only where the first round's extraction misses; a hold buffer of the first
+       round only where 10 ps of setup slack stay.
+     - ``build/flow/5_3_eco.rpt``; the functional check on the stage's last extraction; sign-off ``slack``
+   * - R2
+     - On the extracted database the timing repair command estimates again each net that it tries, and reads a miss
+       as met: in the release run at ``e5bb06a``, three misses of -4.6 to -1.1 ps at FF were left with no cell added,
+       and the functional check failed.
+     - high
+     - The second round takes the misses from the extraction before any repair command and puts one delay cell
+       in front of each endpoint, chosen by its own delay at FF and SS.
+     - ``build/flow/5_3_eco_func2.rpt``; the functional check on the stage's last extraction; sign-off ``slack``

@@ -362,9 +362,14 @@ area. Scan chains stay ordered by clock leaf, so that a hop between two flops cr
 
 The post-route stage runs two rounds in each mode, functional mode first. The first round repairs slew, setup and hold
 (4 ps of hold margin) on the flow's extraction, routes again only the nets whose pins changed or moved, and extracts
-again; the second round repairs and routes only where that extraction still misses at SS or FF. A hold buffer goes only
-where the path keeps 10 ps of setup slack, because a delay cell that adds about 100 ps at SS can take a path with no more
-slack than that below zero once its net is routed (run record *Release 1.2*, first run).
+again. The second round runs only where that extraction still misses at SS or FF: it takes the misses as the
+extraction reads them and puts one cell in front of each endpoint, beside it, the smallest of BUFx2 and HB1xp67 to
+HB4xp67 whose delay at FF covers the miss and the 4 ps margin and whose delay at SS leaves 10 ps of setup slack; then it
+routes and extracts as the first round does. The timing repair command is not used there, because the nets that it
+tries are estimated again, and on release 1.2's release run it read the first round's misses as met and added nothing.
+A hold buffer of the first round goes only where the path keeps 10 ps of setup slack, because a delay cell that adds
+about 100 ps at SS can take a path with no more slack than that below zero once its net is routed (run record *Release
+1.2*, first run).
 
 Release 1.1: minimum score
 --------------------------
