@@ -264,8 +264,22 @@ the ``clk`` tree and the hold repair (specification, Clock tree). For the chip, 
 delay: release 1.2's tree is shorter, so the ``min_clock_tree_path`` and ``max_clock_tree_path`` figures of its timing
 models fall with it. The port budgets still count from the mean clock arrival inside the block, so they do not
 change, but a chip tree balanced to release 1.1's models would clock the block's partners late by the difference. The
-chip's tree must be balanced to release 1.2's models. Release 1.2 has not been signed off yet, and its views in
-``views/`` are release 1.1's until it is; its figures will be given here beside release 1.1's.
+chip's tree must be balanced to release 1.2's models, which ``views/`` holds (release 1.1's stay at ``8f8824d``
+under ``views/release_1_1/``). The ``clk`` pin's clock-tree arcs of the two releases' models (``write_timing_model``
+on each release's final database, rise and fall):
+
+=============================== ======================= =======================
+Arc                             Release 1.1, ps         Release 1.2, ps
+=============================== ======================= =======================
+SS ``min_clock_tree_path``      266.9 / 295.4           239.5 / 254.1
+SS ``max_clock_tree_path``      338.4 / 374.0           320.1 / 336.3
+FF ``min_clock_tree_path``      168.9 / 175.5           160.6 / 171.1
+FF ``max_clock_tree_path``      218.2 / 228.3           214.3 / 229.1
+=============================== ======================= =======================
+
+At the ports nothing else changed: the LEF has the same 529 pins, shapes, size and layers (its obstruction rectangles
+start at x = 0.325 um, as in release 1.0), and the ``clk`` pin's capacitance in the models falls from 14.9 fF to 2.7 fF
+at SS, since the pin now drives one BUFx24 (run record *Release 1.2*, release run).
 
 Open and estimated items
 ------------------------

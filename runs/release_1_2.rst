@@ -281,20 +281,91 @@ The second round's script was run on the first run's repaired database as far as
 there: it resized one cell (setup back to +35.7 ps at SS on its estimate) and added 5 hold buffers (hold +4.4 ps on
 its estimate), with one net to route globally.
 
+Release run
+-----------
+
+A clean clone of ``e5bb06a`` with an empty build folder and an empty HOME, at 8 threads (12 in the post-route stage's
+detailed route):
+
+1. ``make signoff`` from 14:54 UTC. Synthesis 45 s, floorplan 79 s, placement 517 s, clock tree 432 s and 136 s in
+   shift mode, global route 250 s and 155 s in shift mode, with the same figures as the second attempt's stages in
+   ``build_dev2`` (setup +24.4 ps after the tree, +1.9 ps after global routing, overflow 0). Detailed route 4,361 s
+   (22.7 GB), 0 router violations, setup +26.4 ps at SS and hold -8.0 ps at FF (16 endpoints) on the flow's
+   extraction. The post-route stage's first functional round (33 hold cells, 66 nets rerouted, 0 violations) left hold
+   -4.6 ps at FF on its extraction; the second round and both shift rounds then reported 0 cells added, their
+   ``repair_timing`` having read the three misses as met after its trials (design review row R2), and the functional
+   check at the stage's end failed: ``func mode misses timing, ... ff ... hold -4.6 ps``.
+2. ``b1b2e8e`` (the second round mends the extraction's misses with one cell an endpoint) was pulled into the clone,
+   changing only ``flow/route_eco.tcl``, and ``make signoff`` ran again from 17:43 UTC; make reran the post-route stage
+   and everything after it. The first round gave the same figures as before (2,504 s); the second put a BUFx2 in front
+   of ``proto_ingest.skid_data[0]``, ``[225]`` and ``[222]`` (10.3 to 10.7 ps at FF, 22 ps at SS, setup 270 to 310 ps),
+   rerouted 6 nets in 1,988 s and read setup +25.9 ps at SS and hold +4.1 ps at FF; both shift rounds had nothing to
+   do (156 s and 77 s) and the functional check passed. Final stage 353 s. ``signoff run`` gave SIGNOFF FAIL with 28
+   checks passed, failing only ``rebuilt`` (release 1.1's views) and ``record`` (the figures of release 1.0), and every
+   project check passed but ``check-floorplan``; make ended at 19:46 UTC with exit 2.
+
+3. The views were copied from the build and committed (``427a2b0``) and pulled into the clone; ``signoff run
+   signoff/tisza_mae.toml --record`` there gave SIGNOFF PASS with 29 checks passed (frozen, antenna, levels, faults and
+   record not applicable) and wrote ``runs/signoff.csv`` (``7cc5210``). ``signoff/pending`` was updated (``8310eb5``).
+4. ``make signoff`` and ``signoff run --release`` were started in the same clone at ``8310eb5`` at 20:00 UTC, side by
+   side with a CI run; neither had ended when this record was written, so their verdicts are not given here.
+
+================================ =========================== ===========================
+Figure (sign-off unless named)   Release 1.1                 Release 1.2
+================================ =========================== ===========================
+``clock_power_mw``               6.780                       4.456 (65.7%, goal at most 5.42)
+``power_mw``                     100.525                     98.262 (goal below 100.5)
+sequential, combinational, mW    8.169, 8.736                8.243, 8.726
+macros, leakage, mW              76.839, 1.351               76.837, 1.349
+``cell_area_um2``                7,758.7                     7,533.6 (goal below 7,758.6)
+placed cells                     (not read here)             56,697
+setup, func, SS / TT / FF        +5.8 / +104.0 / +155.4 ps   +25.9 / +141.2 / +188.8 ps
+setup, shift, SS / TT / FF       +456.4 ps at SS             +514.6 / +602.0 / +649.5 ps
+hold, both modes, SS / TT / FF   +24.0 / +14.1 / +7.0 ps     +18.6 / +10.2 / +4.1 ps
+mean ``clk`` arrival, SS / FF    354.0 / 209.8 ps            294.6 / 195.0 ps
+port registers                   within 30 ps (release 1.0:  sign-off port skew 33.6 ps; ``make check-clock``: 693
+                                 25.8 ps)                    registers
+                                                             from 271.2 to 311.7 ps, within 30 ps of the mean
+hold cells                       2,396                       1,106 (107 at a D, 934 at a logic gate, 65 at a scan
+                                                             input, 0 at a macro)
+clock-tree cells (``clk``)       811 and 542 that drive      827, none that drives nothing, 136.8 um2;
+                                 nothing                     71 clock gates
+utilization (check-floorplan)    53.7%                       52.98% (16,772 of 31,659 um2): fails 54% within one
+                                                             point
+IR drop, DRC, LVS                pass                        8.1 mV (1.16%); 0 in the judged rules; 7 of 7
+================================ =========================== ===========================
+
+``make check-clock-insertion`` on the final database reads a mean of 294.6 ps at SS over 7,168 register clock pins
+(257.2 to 323.7 ps), within the 300 ps target: the second attempt's estimate at the clock-tree stage (315.5 ps) came
+down by more in routing than the first run's had, and the post-route stage's cells are all off the clock. The tree
+by level below the port (``make report-clock-tree``): 1 BUFx24 at the pin, 1 BUFx24 at the centre, 3 for the halves and
+the channel tap, 13 BUFx16f taps, 87 branch roots and clock gates (ICGx1 to ICGx5), 535 and 187 cells of the tree
+builder below them; 4,266 sinks behind 6 cells and 2,917 behind 7.
+
+``make report-clock-power`` splits the clock group (4.4556 mW, equal to sign-off's figure): tree buffers 1.720 mW (773
+cells, 726 of them BUFx6f), clock gates 0.066, clock inputs of tree cells and gates 0.420, clock wires 0.856, register
+clock pins 1.188, macro clock pins 0.207, cells that drive nothing 0; 2.461 mW ahead of the gates, 0.230 in them and
+1.765 behind them.
+
+``make report-hold-causes`` on the final database (249 sampled hold cells of 1,106) splits the need as the baseline
+did: skew 21%, clock OCV 36%, data OCV 9%, margin 82% and intrinsic -48% of a 29.6 ns need (release 1.1: 19%, 70%, 13%,
+101% and -104% of 36.9 ns over 242 samples). The clock OCV share halves with the shorter tree; the margin stays the
+largest cause. Its what-if rows still take release 1.1's margins (12 ps, 20 ps more at the macros), not release 1.2's
+4 ps and 10 ps, so they are not read here.
+
+The hand-off LEF keeps release 1.1's 529 pins with the same shapes (392 on the north edge, 135 on the south, supplies
+on M7), size 258.12 by 129.06 um and layers; only its obstruction rectangles start at x = 0.325 um again, as in release
+1.0 (``make check-lef`` passes; ``diff`` of the two LEFs shows only those rectangles).
+
+Utilization falls below the 53% floor because the outline is fixed and release 1.2 takes 225 um2 of cells out: the
+check holds the routed database to the figure that the outline was sized for, and release 1.2's cell-area target asks
+for less. It stands in ``signoff/pending``.
+
 Open
 ----
 
-- The second attempt (``972abe9``) has not been routed: its detailed route, post-route repair, fill, views and ``make
-  signoff`` from a clean clone with ``signoff run --release`` are still to run.
-- Mean insertion: 304.6 ps extracted in the first run, and about 311 ps expected from the second attempt's estimate,
-  against at most 300 ps (``signoff/pending``). The centre's stage with the trunk and the tree builder's H level in the
-  largest branches are what is left to cut; SLVT cells on the top's 25 cells are allowed within the 35% cap, but
-  whether sign-off reads SLVT libraries has not been tried.
-- The clock-gating check at the clones of ``upsampler.lanes_gate`` has +1.9 ps on the second attempt's global route;
-  repair there acts only on negative slack.
-- Hold cells: 1,212 in the first run before its post-route repair, which added 30 in functional mode; 1,070 in the
-  second attempt after global routing (``signoff/pending``).
-- The first run's post-route repair in functional mode (``flow/route_eco.tcl``, 3,312 s, 24.9 GB) added 33 cells (30
-  hold buffers and 3 for slew), rerouted 65 nets with no router violation, and read on its new extraction setup
-  -1.8 ps at SS and hold -2.6 ps at FF: rerouting moved other paths past zero, so one pass does not converge. Its shift
-  pass, final stage and sign-off were not finished in this record's runs.
+- Utilization 52.98% on the final database against 54% within one point (``make check-floorplan``, listed in
+  ``signoff/pending``): the outline is fixed, and the cell-area target takes cells out.
+- The clock-gating check at the clones of ``upsampler.lanes_gate`` (review row C6) keeps no margin of its own; the
+  release run's worst setup at SS, +25.9 ps, bounds it.
+- The first run's and the BUFx24 variant's databases are not kept; their figures are those above.

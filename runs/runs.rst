@@ -26,6 +26,9 @@ release_1_1e   6cc6cc9  sign-off       +5.8     0        +7.0 (FF)   0         0
 release_1_2a   6704d54  global route   +1.5     0        +4.0 (FF)   0         not routed   7,655
 release_1_2a   6704d54  detailed route +26.2    0        -9.7 (FF)   0         0            7,655
 release_1_2b   972abe9  global route   +1.9     0        +4.0 (FF)   0         not routed   7,629
+release_1_2    e5bb06a  detailed route +26.4    0        -8.0 (FF)   0         0            7,630
+release_1_2    e5bb06a  post-route     +25.9    0        -4.6 (FF)   0         0            7,630
+release_1_2    b1b2e8e  sign-off       +25.9    0        +4.1 (FF)   0         0            7,534
 ============== ======== ============== ======== ======== =========== ========= ============ ======================
 
 ``bench_mutants`` records the bench and mutants runs on the RTL.
@@ -45,3 +48,7 @@ goal of nets rerouted, 361 against 360, and ``release_1_1e`` its fifth, whose ``
 gave SIGNOFF PASS with 285 nets rerouted (runs/release_1_1.rst). ``release_1_2a`` is release 1.2's first run with the
 designed clock tree, its detailed-route row from sign-off's timing checks on the routed database before the post-route
 repair, and ``release_1_2b`` the second clock-tree attempt through global routing (runs/release_1_2.rst).
+``release_1_2`` is release 1.2's release run in a clean clone: the flow of ``e5bb06a`` through detailed routing (the
+flow's own extraction), its post-route stage, whose functional check failed, and the post-route stage of ``b1b2e8e``
+run again by make in the same clone, with sign-off's figures (the flow's cell area at global route and after routing,
+sign-off's on the final database).

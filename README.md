@@ -7,67 +7,67 @@ box meets it, the engine forms 100 logits as 32-term dot products, maps them thr
 bilinearly by four, crops to the box, thresholds, and arbitrates every pixel against the stored label. The block is
 hardened flat as `tisza_mae` on ASAP7 at 1.125 GHz (889 ps) at SS, with ten SRAM macros.
 
-![routed layout](runs/release_1_0.png)
+![routed layout](runs/release_1_2.png)
 
 ## Targets and results
 
-Main carries release 1.1's function (the `MIN_SCORE` register) in its RTL, model and bench, and is being implemented
-anew as release 1.2, which recovers clock-tree and hold-repair power and area (specification, Clock tree). Release
-1.2 has no signed-off run yet, so the figures in this section are those of releases 1.0 and 1.1, built from commit
-`8f8824d` (Releases, below); release 1.2's runs so far are under Status.
-
-Figures come from the release 1.0 run (`runs/release_1_0.rst`): a clean clone of commit `27bd18b`, built from an
-empty build folder by `make signoff` (the whole flow, `signoff run` in both modes and every project check), then, once
-the rebuilt timing models and the record of figures were committed (`05c2b79`, no flow input changed), `make signoff`
-and `signoff run --release` again in the same build: SIGNOFF PASS, 30 checks. The block is signed off. `runs/` has the
-records of the runs and `runs/runs.rst` their table.
+Main is release 1.2: release 1.1's function (the `MIN_SCORE` register) implemented anew with a designed clock tree and
+a hold repair sized to what sign-off needs (specification, Clock tree). The figures below are release 1.2's, from its
+release run (`runs/release_1_2.rst`): a clean clone with an empty build folder, built by `make signoff` (the whole flow,
+`signoff run` and every project check) at `e5bb06a` through detailed routing and, after the post-route stage's fix
+`b1b2e8e`, again from the post-route stage on; this `make signoff` failed only `rebuilt` and `record`
+(SIGNOFF FAIL, 28 checks passed) and the project's `check-floorplan`. Once the rebuilt views (`427a2b0`) were
+committed, neither touching a flow input, `signoff run --record` in the same clone gave SIGNOFF PASS with 29 checks
+and wrote the record of figures (`7cc5210`). `make signoff` and `signoff run --release` were started again in the same
+clone at `8310eb5` and had not ended when this README was written; their verdicts are not recorded here. `runs/` has the records of the runs and `runs/runs.rst` their table.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | throughput | 128 cycles per instance-tile | 128 on the workload, 128 on one-pass tiles | bench `test=workload`, `test=one_pass` |
 | bit-exact to the model | every label beat | 12 of 12 bench runs pass | sign-off `bench` |
 | logit latency | at most 13 cycles | 12 (assertion in every run) | bench |
-| coverage | 90% of lines and branches | 99.8% and 99.8% | sign-off `coverage`, in CI |
-| mutants | 85% caught, 70% in control | 29 of 30, 17 of 20 | sign-off `mutants`, in CI |
-| size | about 50,000 cells | 54,225 synthesized, 58,286 placed after routing (61,720 with taps) | release run |
-| setup, 889 ps clock | met at every corner, 5% OCV, 27 ps uncertainty | func +6.1 ps SS, +103.8 ps TT, +155.5 ps FF; shift +456.6 ps SS | sign-off `slack` |
-| hold | met at every corner | +24.0 ps SS, +14.1 ps TT, +7.0 ps FF, in both modes | sign-off `slack` |
-| utilization | 54% within one point | 53.6% (7,731 um2 of cells, 100 um2 of taps, 9,138 um2 of macros over 31,659 um2) | `make check-floorplan` on the final database |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, in CI |
+| mutants | 85% caught, 70% in control | 29 of 30, 19 of 20 | sign-off `mutants`, in CI |
+| size | about 50,000 cells | 54,437 synthesized, 56,697 placed after routing | sign-off `size` |
+| setup, 889 ps clock | met at every corner, 5% OCV, 27 ps uncertainty | func +25.9 ps SS, +141.2 ps TT, +188.8 ps FF; shift +514.6 ps SS | sign-off `slack` |
+| hold | met at every corner | +18.6 ps SS, +10.2 ps TT, +4.1 ps FF, in both modes | sign-off `slack` |
+| utilization | 54% within one point | 52.98% (7,534 um2 of cells, taps and 9,138 um2 of macros: 16,772 of 31,659 um2): missed, listed in `signoff/pending` | `make check-floorplan` on the final database |
 | outline | frozen at RTL freeze | die 258.12 by 129.06 um (33,313 um2), core 253.80 by 124.74 um | sign-off `goals`, `make check-floorplan` |
 | routing | no violations, M2 to M7 | 0 router violations, no open or short, overflow 0 | sign-off `routing` |
 | DRC, LVS | clean | DRC 0 violations in the judged rules; LVS 7 of 7 | sign-off `drc`, `lvs` |
-| static IR drop | at most 3% a rail | VDD 9.5 mV (1.36%), VSS 6.1 mV (0.88%) | sign-off `ir` |
-| power | reported | 100.5 mW on the workload, 76.8 mW of it macros | sign-off `power` |
-| clock tree | port registers within 30 ps of the mean arrival | 25.8 ps; insertion 353.9 ps at SS | sign-off `clocks`, `make check-clock` |
+| static IR drop | at most 3% a rail | 8.1 mV (1.16%) at worst | sign-off `ir` |
+| power | reported | 98.3 mW on the workload, 76.8 mW of it macros, 4.46 mW clock | sign-off `power` |
+| clock tree | port registers within 30 ps of the mean arrival | 693 port registers from 271.2 to 311.7 ps about a mean of 294.6 ps at SS | sign-off `clocks`, `make check-clock` |
 | SLVT share | at most 35% | 0% | `make check-vt` |
 | byte slices | every slice register in its band | 0 of 1,808 outside | `make check-slices` |
 | scan | 16 chains, 15 on `clk` | 16 chains, shift passes through all on the final netlist | `make check-scan-shift` |
 | reset, four-state | no control output unknown | pass | `make check-reset-x` |
-| hand-off LEF | pins in order on north and south, supplies on M7, M8 and M9 free | pass | `make check-lef` |
+| hand-off LEF | pins in order on north and south, supplies on M7, M8 and M9 free | pass; release 1.1's 529 pins, size and layers | `make check-lef` |
 | equivalence and RTL proof | proved | equiv 6 of 6, rtl 6 of 6, gate simulation 24 of 24 | sign-off `equiv`, `rtl`, `gatesim` |
 
-The worst paths by mode and corner and the run's notes are in `runs/release_1_0.rst`.
+Release 1.2's own targets, against release 1.1 (`8f8824d`, signed off):
 
-Release 1.1 differs from release 1.0 only in these figures, from its fifth ECO run at `6cc6cc9` and its `signoff run
---release` at `8f8824d`, SIGNOFF PASS with 31 checks (`runs/release_1_1.rst`, a clean clone whose release 1.0 build at
-`c5ec114` reproduced every 1.0 figure above):
+| Target | Release 1.1 | Release 1.2 | Goal | Run |
+|---|---|---|---|---|
+| clock power | 6.780 mW | 4.456 mW (65.7%) | at most 80%, 5.42 mW | sign-off `goals` (`clock_power_mw`) |
+| power | 100.525 mW | 98.262 mW | below 100.5 mW | sign-off `goals` (`power_mw`) |
+| cell area | 7,758.7 um2 | 7,533.6 um2 | below 7,758.6 um2 | sign-off `goals` (`cell_area_um2`) |
+| hold cells | 2,396 | 1,106 | at most 1,198 | `make report-hold-cells` |
+| `clk` tree cells that drive nothing | 542 | 0 (827 cells, 71 of them clock gates) | none | `make check-clock-loads` |
+| mean `clk` insertion at SS | 354.0 ps | 294.6 ps, LVT only | at most 300 ps | `make check-clock-insertion` |
+| port registers | within 30 ps | within 30 ps | within 30 ps | `make check-clock` |
+| setup, func, SS / TT / FF | +5.8 / +104.0 / +155.4 ps | +25.9 / +141.2 / +188.8 ps | no worse | sign-off `slack` |
+| hold, SS / TT / FF | +24.0 / +14.1 / +7.0 ps | +18.6 / +10.2 / +4.1 ps | met | sign-off `slack` |
+| utilization | 53.7% | 52.98% | 54% within one point | `make check-floorplan`: missed |
 
-| Target | Release 1.0 | Release 1.1 | Run |
-|---|---|---|---|
-| setup, func, SS / TT / FF | +6.1 / +103.8 / +155.5 ps | +5.8 / +104.0 / +155.4 ps | sign-off `slack` |
-| hold, both modes, SS / TT / FF | +24.0 / +14.1 / +7.0 ps | +24.0 / +14.1 / +7.0 ps | sign-off `slack` |
-| size | 54,225 synthesized | 54,437 synthesized; the ECO added 152 cells (40 scan flops, 108 gates, 4 hold buffers) | sign-off `size`, `frozen` |
-| utilization | 53.6% | 53.7% (7,759 um2 of cells) | `make check-floorplan` |
-| frozen against 1.0's final database | (none) | ports, pins, pin order, outline, placement unchanged; 0 cells moved, removed or resized; 285 nets rerouted against the goal of at most 360 | sign-off `frozen`, `goals` |
-| scan | 16 chains | 16 chains, chain 11 with 493 flops and chain 15 with 165 | `make check-scan-shift` |
-| coverage, mutants | 99.8% / 99.8%; 29 of 30, 17 of 20 | 100% / 100%; 29 of 30, 19 of 20 | sign-off, CI |
-| hand-off LEF | `views/` | the same pins, size and layers; the obstruction rectangles start at x = 0 instead of 0.325 um (`views/release_1_1/` at `8f8824d`, with the 1.1 timing models; in `views/` on main) | sign-off `rebuilt` |
+The worst paths by mode and corner and the run's notes are in `runs/release_1_2.rst`; release 1.0's and 1.1's are in
+`runs/release_1_0.rst` and `runs/release_1_1.rst`.
 
 ## Releases
 
 | Release | Commit | Signed off | Open |
 |---|---|---|---|
-| 1.2 | main | no: the implementation is in progress; main's bench equals the locked release 1.1 bench, `signoff run signoff/tisza_mae.toml --only lock,design,bench,coverage,mutants` passes, and sign-off's timing, clocks and power were run on the first run's routed database | the second attempt's route, views and sign-off; the rows of `signoff/pending` (Status, below) |
+| 1.2 | `8310eb5` (flow `b1b2e8e`, views `427a2b0`, record `7cc5210`) | SIGNOFF PASS, 29 checks, in a full `signoff run --record` in the release run's clean clone (`runs/release_1_2.rst`); every project check passes but `check-floorplan` (utilization); `signoff run --release` was started and had not ended at this commit | `signoff/pending`: utilization 52.98% against 54% within one point; the items under Known weaknesses below |
 | 1.0 | `05c2b79` | yes: `make signoff` and `signoff run --release` give SIGNOFF PASS, and every project check passes; rebuilt from a clean clone of `c5ec114` on 2026-12-24 with the same figures (`runs/release_1_1.rst`) | nothing in `signoff/pending`; the items under Known weaknesses below |
 | 1.1 | `8f8824d` (ECO scripts `6cc6cc9`, views `37e11c5`) | yes: `signoff run --release` gives SIGNOFF PASS, 31 checks, and every project check passes; `make signoff` at one go at `8f8824d` in the clean clone (release 1.0's build of `c5ec114` carried over, make rebuilt nothing) gave SIGNOFF PASS for both releases and passed every project check | nothing in `signoff/pending`; the items under Known weaknesses below |
 
@@ -92,8 +92,9 @@ main carries from release 1.2 on, so at `8f8824d`, whose bench is release 1.0's,
 the lock of that time.
 
 From release 1.2 on, main's RTL, model, bench and `design.json` are those of release 1.1 (the patch applied), and the
-ECO scripts, the 1.1 configuration and the 1.1 targets have left main; they stay at `8f8824d`. The committed views in
-`views/` are release 1.1's until release 1.2's are built.
+ECO scripts, the 1.1 configuration and the 1.1 targets have left main; they stay at `8f8824d`. Release 1.2 is rebuilt
+from a clean clone of main by `make signoff` (about 2 h 10 min at 8 threads: detailed routing 73 min, the post-route
+stage 80 min) and `signoff run signoff/tisza_mae.toml --release`; `views/` holds its LEF abstract and timing models.
 
 ## Status
 
@@ -106,37 +107,32 @@ committed in `views/`; the integration manual (`doc/integration.rst`); release 1
 review rows, bench cases, views and run record; release 1.1's function on main, with the bench equal to the locked one;
 CI (`make ci`, 18.8 minutes in a clean clone at `1315b70`).
 
-Release 1.2, in progress: the baseline of release 1.1's clock power, tree and hold cells is measured
-(`runs/release_1_2.rst`), the clock tree is designed and reviewed (specification, Clock tree; design review, Release
-1.2), and the flow builds it (`flow/clock_tree.tcl`, `flow/cts.tcl`) with the hold repair's margins set from the
-measured gap. The first run (flow of `6704d54`) was routed, and sign-off's timing, clocks and power were run on the
-routed database before the post-route repair; the second attempt, main's flow from `972abe9`, has run through global
-routing:
+Release 1.2: the baseline of release 1.1's clock power, tree and hold cells (`runs/release_1_2.rst`); the clock tree
+designed and reviewed (specification, Clock tree; design review, Release 1.2) and built by the flow
+(`flow/clock_tree.tcl`, `flow/cts.tcl`), with the hold repair's margins set from the measured gap; a post-route stage
+in two rounds a mode whose second round mends the extraction's misses with one cell an endpoint (review rows R1 and
+R2); the release run with its views and record (Targets and results, above). Two earlier attempts are recorded beside
+it: the first run (`6704d54`, insertion 304.6 ps, 1,212 hold cells, routed) and the BUFx24 variant (stopped at the
+clock-tree stage).
 
-| Figure | Release 1.1, signed off | Release 1.2, first run, routed | Release 1.2, second attempt, global route | Target |
-|---|---|---|---|---|
-| `clock_power_mw` (sign-off) | 6.780 | 4.560 | not measured | at most 5.42 |
-| `power_mw` (sign-off) | 100.525 | 98.380 | not measured | below 100.5 |
-| `clk` tree cells | 1,353, 542 of them driving nothing | 829, none driving nothing | none driving nothing | none driving nothing |
-| mean insertion at SS | 354.0 ps | 304.6 ps | 315.5 ps on the clock-tree estimate (about 311 ps extracted) | at most 300 ps |
-| port registers from the mean | 25.8 ps | 2 of 693 at 31.6 ps | 18.1 ps at the clock-tree stage | within 30 ps |
-| hold cells | 2,396 | 1,212 before the post-route repair | 1,070 | at most 1,198 |
-| setup, func, SS / TT / FF | +5.8 / +104.0 / +155.4 ps | +26.2 / +141.5 / +188.2 ps | +1.9 ps at SS on the global route | no worse than release 1.1 |
-| hold, FF | +7.0 ps | -9.7 ps before the post-route repair; -2.6 ps (and setup -1.8 ps at SS) after its functional pass | +4.0 ps on the global route | met |
-
-Open for release 1.2: the second attempt's detailed route and post-route repair, fill, views and `make signoff` from a
-clean clone with `signoff run --release`; the insertion target (304.6 ps at best, `signoff/pending`), the hold-cell
-count and the port registers of the first run, each listed in `signoff/pending`; the setup margin of the clock-gating
-check at the clones (+1.9 ps in the second attempt's global route, review row C6); the integration manual's release 1.2
-figures.
+Open for release 1.2: the verdict of `signoff run --release` and of the second `make signoff` in the release run's
+clone (started at `8310eb5`, not ended at this commit); utilization 52.98% against 54% within one point (`signoff/pending`): the outline is fixed at RTL
+freeze and release 1.2 takes 225 um2 of cells out, as its cell-area target asks. The clock-gating check at the clones of
+`upsampler.lanes_gate` (review row C6) has no margin of its own; in the release run it is within the block's worst
+setup slack, +25.9 ps at SS.
 
 Known weaknesses, not failing any check (those of the ECO concern release 1.1 at `8f8824d`):
 
 - Release 1.2's tree builder puts at most 15 sinks on a leaf of its H and clusters only nets of 200 sinks or more, so
   small branches get a leaf buffer for every 8 to 10 registers, and the branch means still spread by about 50 ps
   after the roots are sized, because the largest branches keep one more level (`runs/release_1_2.rst`).
-- The ratio of extracted to estimated insertion differs between the old tree (0.887) and the new one (0.985), so the
-  clock-tree stage's estimate must be read with release 1.2's ratio.
+- The ratio of extracted to estimated insertion is not stable: 0.887 for release 1.1's tree, 0.985 for release 1.2's
+  first run and 0.934 for its release run (294.6 ps on the final database against 315.5 ps estimated at the clock-tree
+  stage), so the clock-tree stage's estimate bounds the insertion only loosely.
+- `make report-hold-causes` still computes its what-if rows with release 1.1's repair margins (12 ps, and 20 ps more at
+  the macros), not release 1.2's 4 ps and 10 ps; its split of the need by cause does not depend on them.
+- The post-route stage's detailed route spends most of its time in two whole-die iterations, whatever the number of
+  nets it reroutes (6 nets took 30 minutes in the release run's second round).
 - The new report and check scripts repeat a few lines of library loading and database checks from the older ones
   (`scripts/check_clock_tree.tcl` and `scripts/check_clock.tcl`, `scripts/report_clock_tree.tcl` and `flow/views.tcl`).
 
