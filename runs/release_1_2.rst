@@ -307,8 +307,10 @@ detailed route):
 3. The views were copied from the build and committed (``427a2b0``) and pulled into the clone; ``signoff run
    signoff/tisza_mae.toml --record`` there gave SIGNOFF PASS with 29 checks passed (frozen, antenna, levels, faults and
    record not applicable) and wrote ``runs/signoff.csv`` (``7cc5210``). ``signoff/pending`` was updated (``8310eb5``).
-4. ``make signoff`` and ``signoff run --release`` were started in the same clone at ``8310eb5`` at 20:00 UTC, side by
-   side with a CI run; neither had ended when this record was written, so their verdicts are not given here.
+4. ``make signoff`` and ``signoff run --release`` (``--out build/signoff/release``) in the same clone at ``8310eb5``
+   from 20:00 UTC, side by side with a CI run: each gave SIGNOFF PASS, 30 checks passed, ``record`` 17 of 17. The
+   second ``make signoff``'s project checks, a repeat of the first's on the same database, had not ended when this
+   record was written. CI (``.ci/run`` on a clean clone of ``8310eb5``, empty HOME) passed in 2,195 s.
 
 ================================ =========================== ===========================
 Figure (sign-off unless named)   Release 1.1                 Release 1.2

@@ -18,8 +18,9 @@ release run (`runs/release_1_2.rst`): a clean clone with an empty build folder, 
 `b1b2e8e`, again from the post-route stage on; this `make signoff` failed only `rebuilt` and `record`
 (SIGNOFF FAIL, 28 checks passed) and the project's `check-floorplan`. Once the rebuilt views (`427a2b0`) were
 committed, neither touching a flow input, `signoff run --record` in the same clone gave SIGNOFF PASS with 29 checks
-and wrote the record of figures (`7cc5210`). `make signoff` and `signoff run --release` were started again in the same
-clone at `8310eb5` and had not ended when this README was written; their verdicts are not recorded here. `runs/` has the records of the runs and `runs/runs.rst` their table.
+and wrote the record of figures (`7cc5210`). `make signoff` and `signoff run --release` in the same clone at `8310eb5`
+then each gave SIGNOFF PASS, 30 checks (`record` 17 of 17); the second `make signoff`'s project checks, which repeat
+the first's on the same database, had not ended when this README was written. `runs/` has the records of the runs and `runs/runs.rst` their table.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -67,7 +68,7 @@ The worst paths by mode and corner and the run's notes are in `runs/release_1_2.
 
 | Release | Commit | Signed off | Open |
 |---|---|---|---|
-| 1.2 | `8310eb5` (flow `b1b2e8e`, views `427a2b0`, record `7cc5210`) | SIGNOFF PASS, 29 checks, in a full `signoff run --record` in the release run's clean clone (`runs/release_1_2.rst`); every project check passes but `check-floorplan` (utilization); `signoff run --release` was started and had not ended at this commit | `signoff/pending`: utilization 52.98% against 54% within one point; the items under Known weaknesses below |
+| 1.2 | `8310eb5` (flow `b1b2e8e`, views `427a2b0`, record `7cc5210`) | SIGNOFF PASS, 29 checks, in a full `signoff run --record` in the release run's clean clone (`runs/release_1_2.rst`); every project check passes but `check-floorplan` (utilization); `make signoff` and `signoff run --release` at `8310eb5` in the same clone: SIGNOFF PASS, 30 checks | `signoff/pending`: utilization 52.98% against 54% within one point; the items under Known weaknesses below |
 | 1.0 | `05c2b79` | yes: `make signoff` and `signoff run --release` give SIGNOFF PASS, and every project check passes; rebuilt from a clean clone of `c5ec114` on 2026-12-24 with the same figures (`runs/release_1_1.rst`) | nothing in `signoff/pending`; the items under Known weaknesses below |
 | 1.1 | `8f8824d` (ECO scripts `6cc6cc9`, views `37e11c5`) | yes: `signoff run --release` gives SIGNOFF PASS, 31 checks, and every project check passes; `make signoff` at one go at `8f8824d` in the clean clone (release 1.0's build of `c5ec114` carried over, make rebuilt nothing) gave SIGNOFF PASS for both releases and passed every project check | nothing in `signoff/pending`; the items under Known weaknesses below |
 
@@ -115,8 +116,7 @@ R2); the release run with its views and record (Targets and results, above). Two
 it: the first run (`6704d54`, insertion 304.6 ps, 1,212 hold cells, routed) and the BUFx24 variant (stopped at the
 clock-tree stage).
 
-Open for release 1.2: the verdict of `signoff run --release` and of the second `make signoff` in the release run's
-clone (started at `8310eb5`, not ended at this commit); utilization 52.98% against 54% within one point (`signoff/pending`): the outline is fixed at RTL
+Open for release 1.2: utilization 52.98% against 54% within one point (`signoff/pending`): the outline is fixed at RTL
 freeze and release 1.2 takes 225 um2 of cells out, as its cell-area target asks. The clock-gating check at the clones of
 `upsampler.lanes_gate` (review row C6) has no margin of its own; in the release run it is within the block's worst
 setup slack, +25.9 ps at SS.
