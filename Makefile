@@ -42,9 +42,10 @@ final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 gds: $(FLOW_DIR)/6_final.gds
 views: $(VIEWS_DIR)/$(DESIGN).lef
 
-# synthesis
+# synthesis; design.json's bench list is not an input
 $(FLOW_DIR)/1_synth.stamp: FORCE
-	@$(STAMP) $@ design.json $(RTL_FILES) $(RTL_HEADERS) flow/synth.tcl flow/abc.script $(KIT) constraints/func.sdc $(SETTINGS)
+	@$(STAMP) $@ $(RTL_FILES) $(RTL_HEADERS) flow/synth.tcl flow/abc.script $(KIT) constraints/func.sdc $(SETTINGS) \
+	  RTL_INC="$(RTL_INC)"
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
 	$(RUN) 1_synth yosys -c flow/synth.tcl

@@ -1,6 +1,7 @@
 module mae_config_sync (
   input  logic       ring_clk,
   input  logic       ring_xing_rst,
+  input  logic       ring_core_rst,
   input  logic       commit,
   input  logic [4:0] commit_tiles_x,
   input  logic [4:0] commit_tiles_y,
@@ -44,6 +45,7 @@ module mae_config_sync (
   logic        status_ack_sync;
   logic [9:0]  status_hold;
   logic [9:0]  status_now;
+  logic        status_fresh;
   logic [7:0]  frames;
   logic [3:0]  frames_open;
 
@@ -88,8 +90,16 @@ module mae_config_sync (
       resend <= 1'b0;
       queued <= 1'b0;
       carries_commit <= queued | commit;
-    end else if (commit) begin
-      queued <= 1'b1;
+    end else begin
+      if (commit) begin
+        queued <= 1'b1;
+      end
+
+      // the core end's reset returns its acknowledge to 0, which reads as a transfer
+      // reopened, so a finished commit must not stay marked
+      if (!config_busy) begin
+        carries_commit <= 1'b0;
+      end
     end
   end
 
@@ -143,19 +153,28 @@ module mae_config_sync (
   // status source, core end
   assign status_now = {frames, frames_open != 4'd0, cfg_valid};
 
+  // only the core reset resets the status crossing, since a ring reset leaves the core's status
+  // as it is; the held set changes only with a new request, so a request withdrawn by the reset
+  // still carries a settled snapshot
   always_ff @(posedge clk) begin
-    if (core_xing_rst_q) begin
+    if (core_rst_q) begin
       status_req <= 1'b0;
-      status_hold <= '0;
-    end else if (status_req == status_ack_sync && status_now != status_hold) begin
+      status_fresh <= 1'b1;
+    end else if (status_req == status_ack_sync && (status_fresh || status_now != status_hold)) begin
       status_req <= ~status_req;
+      status_fresh <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_q && status_req == status_ack_sync && (status_fresh || status_now != status_hold)) begin
       status_hold <= status_now;
     end
   end
 
   // status sink, ring end
   always_ff @(posedge ring_clk) begin
-    if (ring_xing_rst) begin
+    if (ring_core_rst) begin
       status_ack <= 1'b0;
       status_ready <= 1'b0;
       status_busy <= 1'b0;

@@ -28,10 +28,6 @@ module mae_logit_array #(
   localparam int TIMER_BITS = (PHASES == 1) ? 1 : 2;
   localparam int LAST_WORD = 49;
 
-  // the coefficient registers are reloaded at the next pass_start, so idle is
-  // held off until the last product of the pass has been taken
-  localparam int SETTLE_CYCLES = READ_PERIOD + 1;
-
   if (MULT_LANES != 32 && MULT_LANES != 16) begin : g_lanes_check
     $error("MULT_LANES must be 32 or 16");
   end
@@ -48,10 +44,11 @@ module mae_logit_array #(
   logic [TIMER_BITS-1:0] read_timer_q;
   logic                  read_q;
   logic [5:0]            read_word_q;
-  logic [2:0]            settle_q;
   logic                  idle_q;
+  logic                  read_next;
   logic                  last_read;
 
+  assign read_next = reading_q && read_timer_q == TIMER_BITS'(READ_PERIOD - 1);
   assign last_read = read_q && read_word_q == 6'(LAST_WORD);
 
   always_ff @(posedge clk) begin
@@ -67,7 +64,7 @@ module mae_logit_array #(
       read_word_q <= '0;
     end else begin
       read_timer_q <= read_timer_q + 1'b1;
-      read_q <= reading_q && read_timer_q == TIMER_BITS'(READ_PERIOD - 1);
+      read_q <= read_next;
       if (last_read) begin
         reading_q <= 1'b0;
       end
@@ -77,27 +74,39 @@ module mae_logit_array #(
     end
   end
 
+  // idle rises in the cycle of the last window read, so the sequencer can swap
+  // the window there and start the next pass one read period after it
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      settle_q <= '0;
       idle_q <= 1'b1;
-    end else begin
-      if (last_read) begin
-        settle_q <= 3'(SETTLE_CYCLES);
-      end else if (settle_q != '0) begin
-        settle_q <= settle_q - 1'b1;
-      end
-      if (pass_start) begin
-        idle_q <= 1'b0;
-      end else if (settle_q == 3'd1) begin
-        idle_q <= 1'b1;
-      end
+    end else if (pass_start) begin
+      idle_q <= 1'b0;
+    end else if (read_next && read_word_q == 6'(LAST_WORD)) begin
+      idle_q <= 1'b1;
     end
   end
 
   assign win_rd_en = read_q;
   assign win_rd_addr = read_word_q;
   assign logit_idle = idle_q;
+
+  // coefficient load, two cycles after pass_start
+
+  // the sequencer reads the coefficient word in the cycle after pass_start, and
+  // the registers take it a cycle later, so that a pass started back to back
+  // leaves the last products of the pass before it their coefficients
+  logic [2:1] start_delay_q;
+  logic       coef_load;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      start_delay_q <= '0;
+    end else begin
+      start_delay_q <= {start_delay_q[1], pass_start};
+    end
+  end
+
+  assign coef_load = start_delay_q[2];
 
   // pass parameters
 
@@ -145,7 +154,7 @@ module mae_logit_array #(
   always_ff @(posedge clk) begin
     if (rst_q) begin
       awaiting_first_q <= 1'b0;
-    end else if (pass_start) begin
+    end else if (coef_load) begin
       awaiting_first_q <= 1'b1;
     end else if (operand_load && operand_closing) begin
       awaiting_first_q <= 1'b0;
@@ -192,7 +201,7 @@ module mae_logit_array #(
   logic lane_clk;
 
   assign stage_enable = read_delay_q[1] || rst_q;
-  assign coef_enable = pass_start || rst_q;
+  assign coef_enable = coef_load || rst_q;
   assign lane_enable = operand_load || (|track_valid_q) || dot_valid_q || rst_q;
 
   mae_clock_gate stage_gate (
@@ -410,7 +419,56 @@ module mae_logit_array #(
 
   always @(posedge clk) begin
     if (!rst_q && pass_start) begin
-      assert (idle_q) else $error("pass_start while the logit array is busy");
+      assert (idle_q && !reading_q) else $error("pass_start while the logit array reads the window");
+    end
+  end
+
+  // back-to-back passes overlap in the operand steps, so every step checks that
+  // the staging and coefficient registers still hold its own pass
+  logic                   pass_tag_q;
+  logic [READ_PERIOD+1:1] read_tag_q;
+  logic                   stage_tag_q;
+  logic                   coef_tag_q;
+  logic                   operand_tag_q;
+  logic                   operand_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      pass_tag_q <= 1'b0;
+    end else if (pass_start) begin
+      pass_tag_q <= !pass_tag_q;
+    end
+    read_tag_q <= {read_tag_q[READ_PERIOD:1], pass_tag_q};
+    if (stage_enable) begin
+      stage_tag_q <= read_tag_q[1];
+    end
+    if (coef_enable) begin
+      coef_tag_q <= pass_tag_q;
+    end
+    operand_tag_q <= operand_tag;
+  end
+
+  always_comb begin
+    operand_tag = 1'b0;
+    for (int step = 0; step < READ_PERIOD; step++) begin
+      if (read_delay_q[step + 2]) begin
+        operand_tag = read_tag_q[step + 2];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_q && operand_load) begin
+      assert (stage_tag_q == operand_tag) else $error("staging register overwritten by the next pass");
+      if (PHASES != 1) begin
+        assert (coef_tag_q == operand_tag) else $error("coefficients of the next pass taken by this one");
+      end
+    end
+    if (!rst_q && PHASES == 1 && track_valid_q[0]) begin
+      assert (coef_tag_q == operand_tag_q) else $error("coefficients of the next pass taken by this one");
+    end
+    if (!rst_q && coef_load) begin
+      assert (!pass_start && !start_delay_q[1]) else $error("pass_start within two cycles of the last");
     end
   end
 

@@ -90,6 +90,7 @@ module mae_sequencer (
   logic       pass_go;
   logic       empty_go;
   logic       swap_go;
+  logic       logit_idle_q;
 
   // box read pipeline: read, raw data, registered data
   logic        read_scan;
@@ -235,13 +236,12 @@ module mae_sequencer (
     end
   end
 
-  // current tile
+  // current tile, released once its last pass is issued, while that pass may still read the window
   assign cur_release = cur_valid
                      & cur_window
                      & ~pick_any
                      & (~cur_empty | cur_empty_sent)
-                     & ~issue_busy
-                     & logit_idle;
+                     & ~issue_busy;
   assign cur_load = next_valid & (~cur_valid | cur_release);
 
   always_ff @(posedge clk) begin
@@ -290,8 +290,8 @@ module mae_sequencer (
     pick_index <= lowest_set(cur_mask);
   end
 
-  // window swap, once per tile, after the previous tile has released its window
-  assign swap_go = cur_valid & ~cur_window & win_loading_full;
+  // window swap, once per tile, from the cycle of the previous pass's last window read
+  assign swap_go = cur_valid & ~cur_window & win_loading_full & logit_idle;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -305,12 +305,18 @@ module mae_sequencer (
   assign desc_room = desc_ready & ~desc_valid;
   assign issue_busy = read_pass | raw_pass | box_pass;
 
-  // logit_idle and prob_busy answer a pass_start in the next cycle, while the issue pipeline
-  // is still busy, so they need no guard of their own
+  // logit_idle rises in the cycle of the last window read, and issue waits a cycle more, so
+  // that at 16 lanes the next pass reads its first word one read period after that read. The
+  // copy is low from the second cycle after pass_start and prob_busy from the first, and the
+  // issue pipeline covers the cycles before.
+  always_ff @(posedge clk) begin
+    logit_idle_q <= logit_idle;
+  end
+
   assign pass_go = cur_valid
                  & cur_window
                  & pick_any
-                 & logit_idle
+                 & logit_idle_q
                  & ~prob_busy[bank_next]
                  & desc_room
                  & ~issue_busy;
@@ -338,7 +344,7 @@ module mae_sequencer (
       read_pass <= 1'b0;
     end else begin
       box_rd_en <= pass_go | scan_read;
-      coef_rd_en <= pass_go;
+      coef_rd_en <= raw_pass;
       read_scan <= scan_read;
       read_pass <= pass_go;
     end
@@ -355,7 +361,7 @@ module mae_sequencer (
     end
   end
 
-  // pass start, with the coefficient word on the macro output
+  // pass start, then the coefficient read, which the logit array takes a cycle later
   always_ff @(posedge clk) begin
     if (rst_q) begin
       pass_start <= 1'b0;

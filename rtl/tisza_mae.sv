@@ -65,6 +65,7 @@ module tisza_mae #(
   logic core_xing_rst;
   logic ring_rst;
   logic ring_xing_rst;
+  logic ring_core_rst;
 
   always_ff @(posedge clk) begin
     core_rst <= ~core_pin_sync;
@@ -74,6 +75,7 @@ module tisza_mae #(
   always_ff @(posedge ring_clk) begin
     ring_rst <= ~ring_pin_sync;
     ring_xing_rst <= ~ring_pin_sync | ~core_pin_on_ring;
+    ring_core_rst <= ~core_pin_on_ring;
   end
 
   // configuration
@@ -193,6 +195,7 @@ module tisza_mae #(
   mae_config_sync config_sync (
     .ring_clk         (ring_clk),
     .ring_xing_rst    (ring_xing_rst),
+    .ring_core_rst    (ring_core_rst),
     .commit           (commit),
     .commit_tiles_x   (commit_tiles_x),
     .commit_tiles_y   (commit_tiles_y),

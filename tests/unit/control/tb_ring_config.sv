@@ -41,6 +41,7 @@ module tb_ring_config;
   logic core_xing_rst;
   logic ring_rst;
   logic ring_xing_rst;
+  logic ring_core_rst;
 
   mae_sync core_reset_sync (.clk(clk), .d(rst_n), .q(core_pin_sync));
   mae_sync ring_reset_on_core_sync (.clk(clk), .d(ring_rst_n), .q(ring_pin_on_core));
@@ -55,6 +56,7 @@ module tb_ring_config;
   always_ff @(posedge ring_clk) begin
     ring_rst <= ~ring_pin_sync;
     ring_xing_rst <= ~ring_pin_sync | ~core_pin_on_ring;
+    ring_core_rst <= ~core_pin_on_ring;
   end
 
   // units under test
@@ -100,6 +102,7 @@ module tb_ring_config;
   mae_config_sync crossing (
     .ring_clk         (ring_clk),
     .ring_xing_rst    (ring_xing_rst),
+    .ring_core_rst    (ring_core_rst),
     .commit           (commit),
     .commit_tiles_x   (commit_tiles_x),
     .commit_tiles_y   (commit_tiles_y),

@@ -2,8 +2,8 @@
 
 module tb_sequencer;
 
-  localparam int LOGIT_READ_CYCLES = 100;
-  localparam int LOGIT_SETTLE = 3;
+  localparam int LOGIT_LAST_READ = 99;
+  localparam int READ_PERIOD = 4;
   localparam int BANK_COMPLETE = 112;
   localparam int UPSAMPLE_CYCLES = 128;
 
@@ -90,6 +90,8 @@ module tb_sequencer;
   // box memory, one registered read a cycle
   logic [63:0] box_memory [64];
   logic        list_loading;
+  logic [2:1]  box_read_q;
+  logic [5:0]  box_addr_q [2:1];
 
   always @(posedge clk) begin
     if (box_rd_en) begin
@@ -100,20 +102,24 @@ module tb_sequencer;
     if (list_loading && (box_rd_en || coef_rd_en)) begin
       fail("memory read while the next list is loading");
     end
-    if (coef_rd_en && !(box_rd_en && box_rd_addr == coef_rd_addr)) begin
-      fail("pass issue did not own the box read in its coefficient cycle");
+    box_read_q <= {box_read_q[1], box_rd_en};
+    box_addr_q[1] <= box_rd_addr;
+    box_addr_q[2] <= box_addr_q[1];
+    if (coef_rd_en && !(box_read_q[2] && box_addr_q[2] == coef_rd_addr)) begin
+      fail("coefficient read does not follow the pass's box read by two cycles");
     end
   end
 
-  // every scan reads records 0 to N-1 in order, one read a cycle apart from pass reads
+  // every scan reads records 0 to N-1 in order, one read a cycle apart from pass reads,
+  // which come a cycle before pass_start
   int scan_next;
 
   always @(posedge clk) begin
     if (rst || list_done) begin
       scan_next <= 0;
-    end else if (box_rd_en && !coef_rd_en) begin
-      if (int'(box_rd_addr) != scan_next) begin
-        fail($sformatf("scan read record %0d, expected %0d", box_rd_addr, scan_next));
+    end else if (box_read_q[1] && !pass_start) begin
+      if (int'(box_addr_q[1]) != scan_next) begin
+        fail($sformatf("scan read record %0d, expected %0d", box_addr_q[1], scan_next));
       end
       scan_next <= (scan_next + 1 == int'(record_count)) ? 0 : scan_next + 1;
     end
@@ -154,8 +160,10 @@ module tb_sequencer;
     end
   end
 
-  // logit array and probability banks
+  // logit array and probability banks, idle from the last window read of a pass at 32 lanes;
+  // at 16 lanes the next pass must read one read period after that read at the earliest
   int   logit_timer;
+  int   last_read_cycle;
   int   complete_timer [2];
   logic [1:0] complete;
 
@@ -163,6 +171,7 @@ module tb_sequencer;
     if (rst) begin
       logit_idle <= 1'b1;
       logit_timer <= 0;
+      last_read_cycle <= -READ_PERIOD;
       prob_busy <= '0;
       complete <= '0;
     end else begin
@@ -170,11 +179,15 @@ module tb_sequencer;
         if (!logit_idle) begin
           fail("pass_start while the logit array is busy");
         end
+        if (cycle + 1 < last_read_cycle + READ_PERIOD) begin
+          fail($sformatf("pass reads %0d cycles after the last read", cycle + 1 - last_read_cycle));
+        end
         if (prob_busy[pass_bank]) begin
           fail($sformatf("pass_start on busy bank %0d", pass_bank));
         end
         logit_idle <= 1'b0;
-        logit_timer <= LOGIT_READ_CYCLES + LOGIT_SETTLE;
+        logit_timer <= LOGIT_LAST_READ - 1;
+        last_read_cycle <= cycle + LOGIT_LAST_READ;
         prob_busy[pass_bank] <= 1'b1;
         complete[pass_bank] <= 1'b0;
         complete_timer[pass_bank] <= BANK_COMPLETE;
@@ -275,17 +288,15 @@ module tb_sequencer;
     end
   end
 
-  logic coef_read_q;
-  logic [5:0] coef_addr_q;
+  logic start_q;
 
   always @(posedge clk) begin
-    coef_read_q <= coef_rd_en;
-    coef_addr_q <= coef_rd_addr;
-    if (pass_start !== coef_read_q) begin
-      fail("coefficient read is not one cycle before pass_start");
+    start_q <= pass_start;
+    if (coef_rd_en !== start_q) begin
+      fail("coefficient read is not one cycle after pass_start");
     end
-    if (pass_start) begin
-      coef_ids.push_back(int'(coef_addr_q) + 1);
+    if (coef_rd_en) begin
+      coef_ids.push_back(int'(coef_rd_addr) + 1);
     end
   end
 

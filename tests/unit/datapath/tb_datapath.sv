@@ -337,9 +337,17 @@ module tb_datapath;
     end
   end
 
-  // pass issue, acting as the sequencer
+  // pass issue, acting as the sequencer, which starts a pass three cycles after
+  // logit_idle rises at the earliest
 
   int passes_issued = 0;
+  logic [3:1] idle_delay = '0;
+  logic [2:1] start_delay = '0;
+
+  always @(posedge clk) begin
+    idle_delay <= pass_start ? '0 : {idle_delay[2:1], logit_idle};
+    start_delay <= {start_delay[1], pass_start};
+  end
 
   initial begin
     int bank;
@@ -360,7 +368,7 @@ module tb_datapath;
         for (int plane = 0; plane < 32; plane++) begin
           coef[plane] = coef_byte(pass_coef_kind[tile][pass], plane);
         end
-        while (!(logit_idle && !prob_busy[bank])) begin
+        while (!(idle_delay[3] && !prob_busy[bank])) begin
           @(negedge clk);
         end
         if ($urandom_range(3) == 0) begin
@@ -382,12 +390,12 @@ module tb_datapath;
     end
   end
 
-  // coefficient macro output is only valid in the pass_start cycle
+  // coefficient macro output is only valid two cycles after pass_start
   always @(posedge clk) begin
     coef_noise <= {8{$urandom}};
   end
 
-  assign coef_rd_data = pass_start ? coef_pass : coef_noise;
+  assign coef_rd_data = start_delay[2] ? coef_pass : coef_noise;
 
   // bank check and release
 
@@ -512,6 +520,12 @@ module tb_datapath;
     if (missing != 0) begin
       errors++;
       $display("COVERAGE %0d corner groups not reached", missing);
+    end
+
+    // the earliest start is three cycles after the last read of the pass before
+    if (start_spacing != 49 * READ_PERIOD + 4) begin
+      errors++;
+      $display("SPACING closest pass starts %0d cycles apart, expected %0d", start_spacing, 49 * READ_PERIOD + 4);
     end
 
     $display("MULT_LANES %0d: %0d passes checked, %0d probability writes timed, closest pass starts %0d cycles apart, %0d errors",
