@@ -64,11 +64,11 @@
       "+test=edge+extreme",
       "+test=empty+gap",
       "+test=config+min_score_boundaries+min_score_commit+min_score_race+min_score_random+min_score_transfer",
-      "+test=core_reset+min_score_reset_core",
-      "+test=ring_reset+min_score_reset_ring",
+      "+test=core_reset+min_score_reset_core+pending_core_reset",
+      "+test=ring_reset+min_score_reset_ring+status_resets",
       "+test=reset_both+min_score_reset_both +verilator+rand+reset+2",
       "+test=registers+min_score_registers",
-      "+test=one_pass",
+      "+test=one_pass+pass_rate",
       "+test=label_stall+pass_orders+frame_ends+handover_reset+min_score_orders"
     ]
   },
