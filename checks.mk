@@ -5,7 +5,7 @@ VT ?= LVT
 CHECKS_DIR := build/checks
 OPENROAD := openroad -exit -no_splash -no_init
 
-.PHONY: report-hold-causes check-clock-loads check-clock-insertion report-clock-power report-hold-cells report-clock-tree check-floorplan check-reset-x check-scan-shift check-vt check-clock check-scan-sample check-lef check-selftest
+.PHONY: report-hold-causes check-clock-loads check-clock-insertion report-clock-power report-hold-cells report-clock-tree check-floorplan check-reset-x check-scan-shift check-vt check-clock check-scan-sample check-lef check-selftest check-scan-enable
 
 floorplan_check = env CHECK_DB=$(1) $(OPENROAD) scripts/check_floorplan.tcl
 reset_check = python3 scripts/check_reset_x.py --rtl $(1) --out $(2)
@@ -64,6 +64,14 @@ check-clock-loads:
 
 check-clock-insertion:
 	$(call clock_tree_check,insertion,$(CLOCK_DB),$(CLOCK_SPEF))
+
+# scan_en from its pin to every scan-flop and clock-gate enable at ss, against the shift-mode budget,
+# on the clock checks' database and parasitics
+scan_enable_check = env SCAN_ENABLE_DB=$(1) SCAN_ENABLE_SPEF=$(2) FLOW_DIR=$(CHECKS_DIR) VT="$(VT)" \
+  $(OPENROAD) scripts/check_scan_enable.tcl
+
+check-scan-enable:
+	$(call scan_enable_check,$(CLOCK_DB),$(CLOCK_SPEF))
 
 # LEF abstract against the pin order, supply and obstruction layers, the committed one by default
 LEF_VIEW ?= views/tisza_mae.lef
@@ -180,9 +188,13 @@ $(CASES)/hold_cells_over_limit.odb: $(FLOW_DIR)/3_place.odb tests/cases/hold_cel
 	mkdir -p $(@D)
 	CASE_IN=$< CASE_OUT=$@ $(OPENROAD) tests/cases/hold_cells_over_limit.tcl > $(@D)/hold_cells_over_limit.log
 
+$(CASES)/scan_enable_slow.odb: $(FLOW_DIR)/3_place.odb tests/cases/scan_enable_slow.tcl
+	mkdir -p $(@D)
+	CASE_IN=$< CASE_OUT=$@ $(OPENROAD) tests/cases/scan_enable_slow.tcl > $(@D)/scan_enable_slow.log
+
 check-selftest: $(CASES)/hold_cells_over_limit.odb $(CASES)/clock_tree_faults.odb $(CASES)/clock_power_truncated_activity.tcl $(CASES)/floorplan_faults.odb $(CASES)/rtl_open_proto_ready $(CASES)/scan_short_chain.v \
   $(CASES)/clock_late_port_register.odb $(CASES)/slices_moved_register.odb $(CASES)/slices_flat_block.odb \
-  check-scan-sample
+  $(CASES)/scan_enable_slow.odb check-scan-sample
 	@$(EXPECT) floorplan 'read pins do not face north' 'the pin order gives' 'shapes on M8' \
 	  'not the frozen outline' 'not 54% within one point' -- \
 	  $(call floorplan_check,$(CASES)/floorplan_faults.odb)
@@ -205,4 +217,6 @@ check-selftest: $(CASES)/hold_cells_over_limit.odb $(CASES)/clock_tree_faults.od
 	  $(call clock_tree_check,insertion,$(CASES)/clock_tree_faults.odb)
 	@$(EXPECT) clock-power 'pins on the clock nets have no activity' -- \
 	  $(call clock_power_report,$(CLOCK_POWER_DB),$(CLOCK_POWER_SPEF),$(CASES)/clock_power_truncated_activity.tcl)
+	@$(EXPECT) scan-enable 'scan_en takes [0-9.]+ ps at ss, over the 5500 ps budget' -- \
+	  $(call scan_enable_check,$(CASES)/scan_enable_slow.odb)
 	@echo "check-selftest: pass, every check failed on its bad input"

@@ -3,9 +3,9 @@
 SIGNOFF_CONFIG := signoff/tisza_mae.toml
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-function ci-early
+.PHONY: ci ci-model ci-function ci-early bench-lanes16
 
-ci: ci-model ci-function place ci-early check-floorplan
+ci: ci-model ci-function place ci-early check-floorplan bench-lanes16
 
 ci-model:
 	python3 -m unittest discover -s tests/model
@@ -15,6 +15,10 @@ ci-function:
 
 ci-early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb --out $(CI_OUT)/early
+
+# the top-level bench on a 16-lane copy of the RTL: pass rate and workload at 200 cycles a pass
+bench-lanes16:
+	tests/bench/lanes16.sh
 
 # full sign-off: the whole flow to GDS and views, the sign-off command, then the project's own checks
 .PHONY: signoff signoff-checks
@@ -37,6 +41,7 @@ signoff-checks:
 	  $(MAKE) check-clock CLOCK_DB=$(FLOW_DIR)/6_final.odb CLOCK_SPEF=$(FLOW_DIR)/6_final.spef || status=1; \
 	  $(MAKE) check-clock-loads CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	  $(MAKE) check-clock-insertion CLOCK_DB=$(FLOW_DIR)/6_final.odb CLOCK_SPEF=$(FLOW_DIR)/6_final.spef || status=1; \
+	  $(MAKE) check-scan-enable CLOCK_DB=$(FLOW_DIR)/6_final.odb CLOCK_SPEF=$(FLOW_DIR)/6_final.spef || status=1; \
 	  $(MAKE) report-clock-tree || status=1; \
 	  $(MAKE) report-hold-cells || status=1; \
 	  $(MAKE) report-clock-power || status=1; \
