@@ -32,8 +32,8 @@ flow runs by their record in ``runs/``.
    * - R3
      - A reset of one domain alone leaves the core and the ring registers with different configurations.
      - high
-     - A reset of either domain resets both ends of the crossing, and the ring node then sends its committed set
-       again. The next list waits at its first beat until it has arrived.
+     - A reset of either domain resets both ends of the configuration crossing, and the ring node then sends its
+       committed set again. The next list waits at its first beat until it has arrived.
      - ``test=core_reset``, ``test=ring_reset``
    * - R4
      - The next frame's records overwrite boxes that the last passes still crop with, and a configuration write has no
@@ -121,12 +121,14 @@ flow runs by their record in ``runs/``.
      - None, because it costs throughput only when the drain is behind. The specification states it.
      - ``test=label_stall`` (order 0, 1, 1, 1, stopped at word 20), labels exact
    * - H4
-     - A tile that no box meets waits until its label tile is empty, so the order one pass, no pass, one pass pauses the
-       label writes for about 13 cycles at full rate.
+     - After a tile that no box meets, the window of the next tile with passes starts to load only when the last pass
+       before has read its own window, and a tile that no box meets waits until its label tile is empty. At full rate
+       the label writes pause for up to 76 cycles at 32 lanes and 102 at 16, 102 more for each further such tile in a
+       row, and up to 128 for each such tile where the drain is behind.
      - low
-     - None, because the label port stays busy and the rate of tiles with passes is unchanged. The specification and the
-       interface manual state it.
-     - ``test=pass_orders`` prints the pauses, which the next window's load dominates
+     - None, because the label port idles for at most 8 cycles of the pause. The specification derives it and the
+       interface manual bounds it at 128 cycles for each such tile.
+     - ``test=pass_orders`` prints the pauses
    * - H5
      - The drain's registers now feed the issue stage's hold, the descriptor queue's pop and the 45-bit issue
        register's enable in one cycle.

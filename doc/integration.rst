@@ -118,13 +118,34 @@ stitched by placement and are described only by the netlist.
 ======= ============ ============== ===========================================================
 Chains  Clock        Flops a chain  Ports
 ======= ============ ============== ===========================================================
-0 to 14 ``clk``      476 or 477     ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]``
-15      ``ring_clk`` 141            ``scan_in[15]``, ``scan_out[15]``
+0 to 14 ``clk``      477 or 478     ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]``
+15      ``ring_clk`` 165            ``scan_in[15]``, ``scan_out[15]``
 ======= ============ ============== ===========================================================
 
-``make
-check-scan-shift`` shifts a pattern through all 16 chains of the final netlist in simulation. The chain lengths come
-from the flow's chain report after the clock tree.
+The lengths are those of the flow's chain report, written when placement stitches the chains. The clock tree stage
+reorders the flops within each chain and keeps the lengths. ``make check-scan-shift`` shifts a pattern through all 16
+chains of the final netlist in simulation and prints the length of each chain, which the netlist must match.
+
+A capture takes ``scan_en`` low for one or more clock edges, which load the functional data, and shift resumes with
+``scan_en`` high. Both modes hold ``scan_en`` constant, so no constraint times it and the timing models give it no arc.
+It must be stable for one shift-clock cycle before a capture edge and for one cycle before the first shift edge after
+it. It may therefore change in the cycle just before each of these edges, from 1.0 ns to 4.0 ns after the rising edge
+at the ``clk`` and ``ring_clk`` pins. The 1.0 ns lets the edge that ends the previous cycle reach every register first.
+
+The enable is a buffer tree from the ``scan_en`` pin to the scan enable of every scan flop and the test enable of every
+clock gate. Its worst delay at SS may be at most 5.5 ns: the 10 ns cycle less the latest change at 4.0 ns, and 0.5 ns
+for the setup time of the enable pins (at most 0.12 ns at SS) and the 27 ps setup uncertainty. ``make
+check-scan-enable`` times the tree at SS with ``scan_en`` released from its case analysis and fails above 5.5 ns. On
+the clock-tree stage of the flow (placement estimates, a rebuild of main at ``438968a``) it gives:
+
+============================ ===== ================ ======================== ========================
+Enable pins                  Pins  Delay at SS      Change at 1.0 ns, after  Change at 4.0 ns, before
+                                                    the cell's clock edge    the next edge
+============================ ===== ================ ======================== ========================
+scan flops on ``clk``        7,168 120 to 2,030 ps  at least 0.80 ns         at least 4.25 ns
+scan flops on ``ring_clk``   165   48 to 454 ps     at least 0.95 ns         at least 5.63 ns
+clock-gate test enables      71    660 to 1,530 ps  at least 1.41 ns         at least 4.68 ns
+============================ ===== ================ ======================== ========================
 
 Timing
 ------

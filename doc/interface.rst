@@ -11,35 +11,40 @@ Ports
 All streams are valid/ready. A beat transfers on a rising edge of ``clk`` where both signals are high. A source holds its
 valid and data until the beat transfers. Valid may not depend on ready.
 
-================= ===== ====== ====================================================
-Port              Dir   Width  Meaning
-================= ===== ====== ====================================================
-``clk``           in    1      core clock, 889 ps
-``rst_n``         in    1      core reset, active low, asynchronous to both clocks
-``ring_clk``      in    1      register ring clock, 5 ns
-``ring_rst_n``    in    1      ring reset, active low, asynchronous to both clocks
-``proto_valid``   in    1      prototype beat valid
-``proto_ready``   out   1      prototype beat accepted
-``proto_data``    in    256    one window pixel, byte k is plane k (INT8)
-``inst_valid``    in    1      instance beat valid
-``inst_ready``    out   1      instance beat accepted
-``inst_data``     in    64     one beat of an instance record
-``inst_last``     in    1      last beat of the frame's list
-``label_valid``   out   1      label beat valid
-``label_ready``   in    1      label beat accepted
-``label_data``    out   64     eight instance IDs of one tile row
-``label_last``    out   1      last beat of the frame's label map
-``ring_in_valid`` in    1      ring word valid, on ``ring_clk``
-``ring_in_data``  in    48     ring word
-``ring_out_valid`` out  1      ring word valid, on ``ring_clk``
-``ring_out_data`` out   48     ring word
-``scan_en``       in    1      scan shift enable, low in functional mode
-``scan_in``       in    16     scan chain inputs
-``scan_out``      out   16     scan chain outputs
-================= ===== ====== ====================================================
+================== ===== ====== ====================================================
+Port               Dir   Width  Meaning
+================== ===== ====== ====================================================
+``clk``            in    1      core clock, 889 ps
+``rst_n``          in    1      core reset, active low, asynchronous to both clocks
+``ring_clk``       in    1      register ring clock, 5 ns
+``ring_rst_n``     in    1      ring reset, active low, asynchronous to both clocks
+``proto_valid``    in    1      prototype beat valid
+``proto_ready``    out   1      prototype beat accepted
+``proto_data``     in    256    one window pixel, byte k is plane k (INT8)
+``inst_valid``     in    1      instance beat valid
+``inst_ready``     out   1      instance beat accepted
+``inst_data``      in    64     one beat of an instance record
+``inst_last``      in    1      last beat of the frame's list
+``label_valid``    out   1      label beat valid
+``label_ready``    in    1      label beat accepted
+``label_data``     out   64     eight instance IDs of one tile row
+``label_last``     out   1      last beat of the frame's label map
+``ring_in_valid``  in    1      ring word valid, on ``ring_clk``
+``ring_in_data``   in    48     ring word
+``ring_out_valid`` out   1      ring word valid, on ``ring_clk``
+``ring_out_data``  out   48     ring word
+``scan_en``        in    1      scan shift enable, low in functional mode
+``scan_in``        in    16     scan chain inputs
+``scan_out``       out   16     scan chain outputs
+================== ===== ====== ====================================================
 
 ``scan_in`` and ``scan_out`` are stitched after synthesis. In the RTL the outputs are held low and the inputs are not read.
 ``scan_en`` also drives the test enable of every clock gate.
+
+The clocks may also run slower, ``clk`` at any period from 889 ps to 2 ns and ``ring_clk`` from 5 to 10 ns, in any
+combination. The figures that this manual gives as 8 ``ring_clk`` cycles (the ``STATUS`` lag, the length of ``PENDING``
+and the resend after a reset) are then 8 ``ring_clk`` cycles plus 6 ``clk`` cycles. Every other figure is counted in the
+cycles of one clock and holds at any of these periods.
 
 Frames and tiles
 ----------------
@@ -61,7 +66,8 @@ for tiles that no box meets. Beats at halo positions outside the frame must be s
 
 The engine holds one window that is being read and one that is being loaded. Once a window has been fully received
 while the previous window is still in use, the port takes at most two more beats into its input buffer and then holds
-``proto_ready`` low until the tile that used the older window has issued its last pass.
+``proto_ready`` low until the tile that used the older window has issued its last pass and that pass has read the
+window's last word. After a reset the port therefore takes 102 beats, one window and two more, before the first list.
 
 Instance stream
 ---------------
@@ -94,8 +100,8 @@ list. The source sends records in descending score order, which is why a tie in 
 
 Admission. ``inst_ready`` is high only while the engine may take records. After ``inst_last`` it stays low until the
 overlap scan of the frame's last tile has ended and every pass of the frame has been issued. At the first beat of a list
-it is also low until the core holds a configuration (see Reset). Within a list it is never held low for want of a
-configuration.
+it is also low until the core holds a configuration (see Reset). Once the first beat of a list has been taken,
+``inst_ready`` stays high on every beat up to ``inst_last``, so a record takes five cycles at full rate.
 
 Frame parameters. ``TX``, ``TY``, ``THRESHOLD`` and ``LOGIT_SHIFT``, and from release 1.1 ``MIN_SCORE``, are copied from
 the core's committed configuration on the first beat of a frame's first record. They are used by every pass and every
@@ -160,7 +166,10 @@ Register ring
 -------------
 
 The ring runs on ``ring_clk``. A word is taken on each edge where ``ring_in_valid`` is high, and every word leaves on
-``ring_out_*`` exactly one ``ring_clk`` cycle later. There is no ready, so the node never stalls.
+``ring_out_*`` exactly one ``ring_clk`` cycle later. There is no ready, so the node never stalls. ``ring_clk`` may stop
+while the core runs, as long as neither reset pin is low until it runs again. The core keeps its committed
+configuration and goes on, and ``STATUS`` catches up once ``ring_clk`` runs, because its lag counts ``ring_clk``
+cycles.
 
 ========= ============= ========================================
 Bits      Field         Values
@@ -181,7 +190,7 @@ Index Register        Access Reset                 Fields
 1     ``FRAME_TILES`` RW     20 by 20              bits 4:0 tiles across, 12:8 tiles down
 2     ``LOGIT_SHIFT`` RW     0                     bits 3:0
 3     ``THRESHOLD``   RW     128                   bits 7:0
-4     ``STATUS``      R      0                     bit 0 ``PENDING``, bit 1 ``READY``, bit 2 ``BUSY``,
+4     ``STATUS``      R      see Status            bit 0 ``PENDING``, bit 1 ``READY``, bit 2 ``BUSY``,
                                                    bits 15:8 ``FRAMES``
 5     ``MIN_SCORE``   RW     0                     bits 7:0, the lowest score that makes passes (release 1.1)
 ===== =============== ====== ===================== ==========================================================
@@ -196,14 +205,26 @@ to index 5 and reads it as 0, so software that leaves it at its reset value 0 se
 Commit. ``FRAME_TILES``, ``LOGIT_SHIFT`` and ``THRESHOLD``, and from release 1.1 ``MIN_SCORE``, are staged and read back
 as staged. Writing 1 to ``COMMIT`` copies all of them into the committed set, which crosses to the core as one transfer
 and replaces the core's committed configuration as a whole. A commit during a transfer is sent once that transfer ends.
-The first frame to use a commit is the first whose first record beat is accepted after the transfer ends.
+The first frame to use a commit is the first whose first record beat is accepted after the transfer ends. The
+prototype stream carries no frame marker, so its source must know the size of every frame. A commit that changes
+``FRAME_TILES`` must therefore be written while no list waits at its first beat, and the next list must not be sent
+before ``PENDING`` reads 0.
 
-Status. ``PENDING`` is 1 from a commit until its transfer to the core ends. ``READY`` is 1 while the core holds a committed
+Status. ``PENDING`` is 1 from a commit until its transfer to the core ends. Without a reset, a read taken 8 or more
+``ring_clk`` cycles after the last commit returns ``PENDING`` 0. ``READY`` is 1 while the core holds a committed
 configuration. ``BUSY`` is 1 from a frame's first record beat until its last label beat leaves. ``FRAMES`` counts frames
-whose last label beat has left, modulo 256, since the core's last reset. ``READY``, ``BUSY`` and ``FRAMES`` cross from the
-core and lag it by up to 8 ``ring_clk`` cycles. The core tracks up to 15 frames in flight for ``BUSY``. Software that changes the
-parameters between frames writes them, writes ``COMMIT``, and sends the next list once ``PENDING`` reads 0 and
-``READY`` reads 1. A reset of either domain clears ``PENDING``, and the resend that follows shows only in ``READY``.
+whose last label beat has left, modulo 256, since the core's last reset. The core tracks up to 15 frames in flight for
+``BUSY``.
+
+``READY``, ``BUSY`` and ``FRAMES`` cross from the core as one snapshot. A read returns a snapshot that the core held at
+most 8 ``ring_clk`` cycles before the edge that takes the read, and a later read never returns an older snapshot. This
+holds on every read that the node answers, through resets of either domain. A core reset therefore takes the three
+fields to 0 with the core, and a ring reset changes them only as the core does, which drops ``READY`` until the resend
+has arrived.
+
+A reset of either domain clears ``PENDING``, and the resend that follows shows only in ``READY``. A commit taken while
+the core is in reset is carried by that resend, and ``PENDING`` may or may not show it. A commit written during a ring
+reset is lost with the ring registers.
 
 Reset
 -----
@@ -229,11 +250,12 @@ For the ring the table counts words taken at ``ring_in``. The reply to the word 
 
 ``R0`` is the first edge that samples the pin high. A pin that changes close to an edge may be sampled one edge later,
 so a partner allows one more cycle at both ends. While a domain is in reset its ready and valid outputs are low, its
-inputs are ignored, and no transfer takes place. The minimum length of ``rst_n`` also covers four ``ring_clk`` cycles, so
-that the ring side of the configuration crossing is reset with it.
+inputs are ignored, and no transfer takes place. The minimum length of ``rst_n`` must also cover four ``ring_clk``
+cycles, as 24 ``clk`` cycles do at the rated clocks, so that the ring ends of both crossings are reset with it.
 
-A reset of either domain resets both ends of the configuration and status crossings. When both ends have left reset the
-ring node sends its committed set to the core again.
+A reset of either domain resets both ends of the configuration crossing, and a core reset both ends of the status
+crossing. When both ends of the configuration crossing have left reset the ring node sends its committed set to the
+core again. The core holds it within 8 ``ring_clk`` cycles after the reset pin, or the later of the two, rises.
 
 Core reset alone. Windows, records, passes in flight and label beats not yet sent are discarded, and the core's
 committed configuration is lost. ``label_valid`` falls, so a label map can end without ``label_last``. After reset the
@@ -243,8 +265,9 @@ values and ``STATUS.FRAMES`` restarts at 0.
 
 Ring reset alone. The ring registers return to their reset values and words in the node are lost. ``ring_out_valid`` is
 low during reset. The core finishes every frame that has begun with the parameters it copied. It drops its committed
-configuration, so the next list waits at its first beat until the resent set, which is now the reset values, has
-arrived.
+configuration after E5, counting ``clk`` edges from the fall of ``ring_rst_n`` as in the table. A list whose first beat
+is taken by E5 keeps the old set, and a later one waits at its first beat until the resent set, which is now the reset
+values, has arrived.
 
 Both resets together act as each one alone. The core's outputs are not affected by a ring reset other than through this
 wait.
@@ -256,13 +279,14 @@ The following are fixed by the design and hold for any timing of the inputs.
 
 * A label-tile word is never read and written in the same cycle. Each pass reads and writes each of the 128 words once,
   in order, and a pass's write of a word lands before the next pass of the tile reads it.
-* The coefficient memory is written only while the instance port takes records and read only when a pass is issued. The
-  two never overlap, because records of the next frame are taken only after every pass of the current frame has been
-  issued.
+* The coefficient memory is written only while the instance port takes records and read only while a pass is being
+  issued. The two never overlap, because records of the next frame are taken only after every pass of the current
+  frame has been issued.
 * The box memory is written by the instance port and read by the overlap scan and by pass issue, which never read in the
   same cycle. Writes and reads meet only across frames, when the reading frame has finished with the word.
 * A window is written only while it is loaded and read only while it is in use. The swap happens when the tile that
-  used the older window has issued its last pass, and never while a window is partly loaded.
+  used the older window has issued its last pass and that pass has read the window's last word, and never while a
+  window is partly loaded.
 * A probability bank is written by one pass and read by the upsampling of that same pass. A pass is issued only when the
   upsampling of the bank's previous pass has read its last word.
 * A label tile is handed to the drain when its last pass has written its last word. The first pass of the next tile
@@ -276,12 +300,19 @@ With all streams at full rate, each pass occupies the label tile for exactly 128
 no gap within a frame, across tile boundaries included, when every tile has at least one pass, so such a frame with
 ``P`` passes writes its label tiles for ``128*P`` cycles. A tile's first pass follows the drain through the label tile's
 earlier contents word by word, and at full rate the drain is far enough ahead that it never waits. While ``label_ready``
-is low the drain stops, and a first pass that has caught up with it stops at the same word. A tile that no box meets
-still takes 128 cycles of drain, which overlaps the next tile's passes, and can pause the label writes of the tile after
-it for a few cycles. Between frames the label writes pause while the next list is taken and its first tile is scanned.
-With ``N`` records in the next list, and a last tile in the current frame that some box meets, the pause from the last
-label-tile write of one frame to the first of the next is at most ``6*N + 32`` cycles. Each tile that no box meets at
-the end of a frame can add up to 128 cycles, the time its window takes to arrive at full rate.
+is low the drain stops, and a first pass that has caught up with it stops at the same word.
+
+A tile that no box meets still takes 128 cycles of drain, which overlaps the passes of the tiles after it. At full rate
+each such tile can pause the label writes of the next tile with passes by up to 128 cycles, and the label port idles
+for at most 8 cycles of the pause. The window of the next tile with passes starts to load only after the last pass
+before the tile that no box meets has read its own window, because the engine holds two windows. This costs up to 76
+cycles for one such tile and 102 for each further one in a row. Where the drain is behind, the first pass also waits
+for it, up to the 128 cycles of drain of each such tile.
+
+Between frames the label writes pause while the next list is taken and its first tile is scanned. With ``N`` records in
+the next list, and a last tile in the current frame that some box meets, the pause from the last label-tile write of one
+frame to the first of the next is at most ``6*N + 32`` cycles. Each tile that no box meets at the end of a frame can add
+up to 128 cycles.
 
 Latency
 -------

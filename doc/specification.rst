@@ -15,8 +15,9 @@ Rates and sizes
 
 A pass lasts 128 cycles, set by the label tile: 1,024 pixels read and written 8 a cycle in 128 words. The logits of a
 pass take 100 cycles with ``MULT_LANES = 32`` multipliers (one 32-term dot product a cycle), so the logits of pass
-``k+1`` run under the upsampling of pass ``k``. ``MULT_LANES`` must divide 32. At 16 a logit takes two cycles, a pass's
-logits take 200 cycles and set the rate, so 32 is built.
+``k+1`` run under the upsampling of pass ``k``. ``MULT_LANES`` is 32 or 16, and elaboration stops at any other value. At
+16 a logit takes two cycles, and a pass's logits take 200 cycles and set the rate, across tile boundaries as well, so 32
+is built.
 
 The workload of the exit criteria is a 4 by 4 tile frame with 8 instances whose boxes meet every tile, 128 passes. The
 bench prints ``FIGURE cycles_per_instance_tile X``, where ``X`` is the number of cycles from the first label-tile write
@@ -85,15 +86,16 @@ Pass flow
 The sequencer owns the tile loop. For the next tile it scans the box memory, one record a cycle, and builds a 64-bit hit
 mask. For the current tile it issues one pass for each set bit in index order. A pass is issued when:
 
-* the logit array is idle,
+* the previous pass has made its last window read, at least a cycle before,
 * the pass's probability bank (banks alternate pass by pass) has been released by the upsampling of its previous pass,
 * the tile's window is active, and
 * the descriptor queue has room.
 
-At issue the sequencer reads the record's coefficient word and box, and writes a descriptor to the upsampler's queue:
-instance ID, crop bounds in tile coordinates, edge flags, threshold, probability bank and the flags first of tile, last
-of tile and last of frame. The shift goes to the logit array. A tile that no box meets writes a descriptor of its own
-kind, so that its empty tile reaches the drain in order.
+At issue the sequencer reads the record's box, and a cycle after the pass starts its coefficient word, which the logit
+array takes a cycle later still, after the last product of a previous pass that ran back to back. It writes a
+descriptor to the upsampler's queue: instance ID, crop bounds in tile coordinates, edge flags, threshold, probability
+bank and the flags first of tile, last of tile and last of frame. The shift goes to the logit array. A tile that no box
+meets writes a descriptor of its own kind, so that its empty tile reaches the drain in order.
 
 The upsampler takes a descriptor when its probability bank is complete and, for a tile's first pass, when its label
 tile allows it (below). It reads the bank and sends one label word of eight candidates a cycle to the arbiter, then
@@ -101,8 +103,8 @@ releases the bank. The arbiter reads the stored ID and probability word, chooses
 cycles after it arrives. The first pass of a tile writes without reading. After the tile's last pass, the arbiter hands
 the label tile to the drain.
 
-The window swaps when the current tile has issued its last pass, its logit reads are done, and the next window is fully
-loaded. Label tiles alternate tile by tile, probability banks pass by pass.
+A tile is released when it has issued its last pass, and the window swaps once that pass has made its last window read
+and the next window is fully loaded. Label tiles alternate tile by tile, probability banks pass by pass.
 
 Admission of the next frame's records follows the interface manual. The frame parameters are kept in the instance
 ingest from the frame's first record beat, and are carried by descriptors and the drain's tile queue from issue on.
@@ -136,9 +138,16 @@ their reads never meet the drain's reads on the label tile's ID macro. A core re
 queue.
 
 A first pass that follows a tile that no box meets still waits for the drain's pointer, although nothing is read, and a
-tile that no box meets waits for its label tile to be empty. At full rate the order one pass, no pass, one pass
-therefore pauses the label writes for about 13 cycles while the label port stays busy. Both affect only such orders,
-not the rate of tiles with passes.
+tile that no box meets waits for its label tile to be empty. The window buffer, which holds two windows, adds a longer
+wait. The window of the tile after one that no box meets starts to load only when the last pass before has read its
+own window, and then takes about 102 cycles to arrive and be swapped in. At 32 lanes that pass reads its window until
+about 100 cycles after issue, so at full rate the next pass is issued 204 cycles after it instead of 128, or 76 cycles
+late. Earlier passes of the tile before take up part of this in the label writes, which pause by 50 to 76 cycles. At
+16 lanes the reads end about 200 cycles after issue, and the next pass is issued after 302 cycles instead of 200, 102
+cycles late. Each further tile that no box meets in a row adds the 102 cycles of its own window. A tile that no box
+meets also drains for 128 cycles, so where such tiles follow each other or alternate with tiles of one pass, the drain
+falls behind and the first pass waits for it instead, by up to 128 cycles for each such tile. At 32 lanes the label
+port idles for at most 8 cycles of any such pause.
 
 Memories
 --------
@@ -178,9 +187,16 @@ The clocks are asynchronous. Setup uncertainty is 27 ps and hold uncertainty 8 p
 
 Each reset pin goes through a two-stage ``mae_sync`` in its own domain, then through one register in the top and one in
 each unit, and is used as a synchronous reset. Each pin also goes through a ``mae_sync`` in the other domain. The ends of
-the two crossings are reset by their own domain's reset or the other domain's reset seen through that synchronizer, so a
-reset of either domain clears the handshake on both sides. The minimum reset lengths in the interface manual make sure
-that the other side is reset before the first side leaves reset. The ring end then sends the committed set again.
+the configuration crossing are reset by their own domain's reset or the other domain's reset seen through that
+synchronizer, so a reset of either domain clears that handshake on both sides. The minimum reset lengths in the
+interface manual make sure that the other side is reset before the first side leaves reset. The ring end then sends the
+committed set again. It counts a transfer as a commit for ``PENDING`` only while the transfer is open, because a core
+reset returns the acknowledge to 0, which the ring end would otherwise read as the commit's transfer reopened.
+
+Both ends of the status crossing are reset by the core reset alone, the ring end by ``ring_core_rst``, which the top
+takes from the core pin's ``ring_clk`` synchronizer. A ring reset therefore leaves the status handshake running and
+``STATUS`` following the core. The core end sends a snapshot whenever the last one has been acknowledged and the status
+differs from it, and once unasked after its reset. The held snapshot changes only with a new request.
 
 Ready and valid outputs are registers ANDed with the unit's reset register, so that no port transfers once reset has
 reached the unit.

@@ -146,11 +146,14 @@ Known weaknesses, not failing any check (those of the ECO concern release 1.1 at
   spread over the die would check the whole die (268 s and 34 GB at 8 threads). In the held-wire route the block's
   bounding box grows to x = 0, which widens the LEF abstract's obstructions by 0.325 um at the west edge; the cause
   was not found.
-- Hold repair adds 2,392 cells, 651 of them on scan hops and 1,288 in front of logic gates; the share due to leaf skew
-  and to margins was not separated (`runs/quality.rst`).
-- Functional hold at FF is +7.0 ps at the window macros' write pins, whose view is typical only (`runs/quality.rst`).
-- A first pass after a tile that no box meets waits for the drain's pointer, and such a tile waits for its label tile
-  to empty, which pauses the label writes for a few cycles in those orders (design review H3, H4).
+- Hold repair adds 1,106 cells: 934 in front of logic gates, 107 at a flop's D, 65 at a scan input and none at a
+  macro. On a sample of 249 of them, the repair margin is the largest part of the need, ahead of clock OCV and leaf skew
+  (`make report-hold-causes`, `runs/release_1_2.rst`).
+- Hold at FF is +4.1 ps in both modes, the least margin at any corner (sign-off `slack`, `runs/release_1_2.rst`).
+- A tile that no box meets can pause the label writes of the next tile with passes by up to 128 cycles at full rate,
+  because that tile's window starts to load only after the last pass before has read its own window (76 cycles at 32
+  lanes) and its first pass then follows the drain. The label port idles for at most 8 of those cycles (design review
+  H3, H4).
 - At `8f8824d`, the ECO scripts in `eco/` repeat parts of `flow/route_eco.tcl` (pin sets of nets, the wire teardown, the router's
   retry on DRT-1231), because the released flow's scripts stay unchanged so that release 1.0 rebuilds as it was.
 - Four mutants survive with reasons in `runs/bench_mutants.rst`; one branch of the configuration crossing (a commit
