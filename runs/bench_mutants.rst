@@ -26,20 +26,20 @@ gained a check that releases frames at every offset of the status crossing and r
 The last mutants run (commit ``1664848``, 188 s) caught 28 of 30 in the whole draw (bar 26) and 17 of 20 in control
 logic (bar 14). The surviving mutants and what was found for each:
 
-=========== ========================= ================================================ =====================================
-Survivor    Place                     Change                                           Outcome
-=========== ========================= ================================================ =====================================
-2           ``mae_upsampler.sv:172``  label tile choice flips                          labels unchanged; a waiting tile can
-                                                                                       start one cycle later, which the
-                                                                                       interface manual leaves open
-10          ``mae_label_drain.sv:89`` ID macro read enabled for an empty tile          unused read, data replaced by zeros
-93          ``mae_config_sync.sv:161`` status copied every ring cycle                  STATUS arrives sooner, within the
-                                                                                       stated lag of up to 8 cycles
-100         ``mae_sequencer.sv:334``  box memory read during reset                     unused read
-103         ``mae_config_sync.sv:148`` status hold enable inverted                     caught by ``test=registers``
-104         ``mae_config_sync.sv:95`` configuration hold reloads while in flight       needs a core clock slower than about
-                                                                                       1.7 ns to show; not reachable at 889 ps
-=========== ========================= ================================================ =====================================
+=========== ========================== ================================================ =====================================
+Survivor    Place                      Change                                           Outcome
+=========== ========================== ================================================ =====================================
+2           ``mae_upsampler.sv:172``   label tile choice flips                          labels unchanged; a waiting tile can
+                                                                                        start one cycle later, which the
+                                                                                        interface manual leaves open
+10          ``mae_label_drain.sv:89``  ID macro read enabled for an empty tile          unused read, data replaced by zeros
+93          ``mae_config_sync.sv:161`` status copied every ring cycle                   STATUS arrives sooner, within the
+                                                                                        stated lag of up to 8 cycles
+100         ``mae_sequencer.sv:334``   box memory read during reset                     unused read
+103         ``mae_config_sync.sv:148`` status hold enable inverted                      caught by ``test=registers``
+104         ``mae_config_sync.sv:95``  configuration hold reloads while in flight       needs a core clock slower than about
+                                                                                        1.7 ns to show; not reachable at 889 ps
+=========== ========================== ================================================ =====================================
 
 For survivors 10, 100 and 104 every port output was compared in every cycle of the twelve runs against the design
 without the mutant, and was identical. These stay listed as survivors.
@@ -83,3 +83,28 @@ survivors               10 and 102, the unused macro reads of 1.0's survivors 10
 
 The transfer sweep rests on the two-stage synchronizer's delay (specification, Clocks and resets) for its bound on the
 earliest capture; the interface manual alone gives no such bound.
+
+Release 1.3
+-----------
+
+The three tests of release 1.3 (``pass_rate``, ``pending_core_reset``, ``status_resets``) were written from the
+interface manual and the specification, and each fails on the RTL of ``438968a`` and passes on that of ``8175171``.
+``signoff run --only lock,design,bench,coverage,mutants`` at ``4d8d906`` (main's folder, 4 jobs) gave:
+
+======================= =========================================================================
+Check                   Result
+======================= =========================================================================
+bench                   16 of 16 items, twelve runs, figures 128 and 128, 132 s
+coverage                100% of 1,151 lines and of 607 branches
+mutants                 29 of 30 caught (bar 26), 18 of 20 in control logic (bar 14), 195 s
+survivors               10 and 102 (the unused macro reads above), 93
+======================= =========================================================================
+
+Survivor 93 is release 1.0's: the ring end of the status crossing copies the held snapshot on every ``ring_clk`` edge
+instead of on a new request. The core end changes the held snapshot only with a request, so the copy differs from the
+design's only by arriving up to two ``ring_clk`` cycles sooner, inside the stated lag. After a core reset it could copy
+the snapshot from before the reset if the ring end left reset before the core end sent its first snapshot, but the ring
+end leaves three ``ring_clk`` edges after the pin and the core end sends on the fifth ``clk`` edge, which comes first at
+every clock that the interface manual allows (``clk`` up to 2 ns, ``ring_clk`` from 5 ns). No bench run within those
+clocks can tell it from the design, so it stays listed.
+
