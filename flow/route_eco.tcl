@@ -280,9 +280,8 @@ if {$overflow > 0} {
   error "eco: global route overflow $overflow"
 }
 
-# The router keeps every net that still has its wires and routes the others. A pin that had
-# access before can lose it once a neighbour's wires are torn up (DRT-1231), so the nets on such
-# pins lose their wires too and the route runs again.
+# A pin that the router finds without an access point (DRT-1231) stops the route, which then runs
+# again with that pin's net torn up as well.
 if {[dict size $touched] == 0 && $removed == 0} {
   set handle [open $flow_dir/$to.rpt a]
   puts $handle "detailed route: not run, no net changed; nets rerouted 0"
@@ -292,6 +291,17 @@ if {[dict size $touched] == 0 && $removed == 0} {
   file copy -force $flow_dir/$from.odb $flow_dir/$to.tmp.odb
   file copy -force $flow_dir/$from.spef $flow_dir/$to.spef
 } else {
+  # An incremental route of this block leaves spacing markers between clock wires and the rails,
+  # far from the changed nets, which no later iteration clears (199 in release 1.3's first func
+  # round), so every net is routed again from the guides, as in the detailed-route stage.
+  set wired 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      destroy_wire $net
+      incr wired
+    }
+  }
+
   set route_start [clock seconds]
   set attempts 1
   while {[catch {tee -variable routing [list detailed_route -output_drc $flow_dir/${to}_drc.rpt -verbose 1]} message]} {
@@ -313,8 +323,8 @@ if {[dict size $touched] == 0 && $removed == 0} {
     error "eco: no violation count in the router's output"
   }
   set handle [open $flow_dir/$to.rpt a]
-  puts $handle [format "detailed route: %d s, %d run(s), router violations %d; nets rerouted %d" \
-    [expr {[clock seconds] - $route_start}] $attempts $violations [dict size $touched]]
+  puts $handle [format "detailed route: %d s, %d run(s), router violations %d; nets changed %d, nets rerouted %d" \
+    [expr {[clock seconds] - $route_start}] $attempts $violations [dict size $touched] $wired]
   close $handle
   if {$violations > 0} {
     error "eco: $violations router violations, see $flow_dir/${to}_drc.rpt"
