@@ -113,9 +113,10 @@ $(FLOW_DIR)/5_2_route.stamp: $(FLOW_DIR)/5_1_grt.odb FORCE
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.stamp
 	$(RUN) 5_2_route openroad -exit -no_splash -no_init flow/detail_route.tcl
 
-# Post-route ECO on the flow's extracted parasitics, functional mode and then shift mode, each in
-# two rounds, the second only where the first round's extraction still misses; a functional check
-# at the end. Only nets whose pins changed are routed again.
+# Post-route ECO on the flow's extracted parasitics: functional mode in two rounds, the second only
+# where the first round's extraction still misses, then shift mode in two such rounds, which
+# repair only misses, since a round that changes the netlist routes the whole block again. A
+# functional check at the end.
 ECO := flow/route_eco.tcl flow/timing_check.tcl constraints/shift.sdc
 ECO_THREADS := 12
 ECO_RUN = ECO_THREADS=$(ECO_THREADS) $(RUN)
@@ -128,7 +129,7 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp
 	  $(ECO_RUN) 5_3_eco_func openroad -exit -no_splash -no_init flow/route_eco.tcl
 	ECO_MODE=func ECO_FROM=5_3_eco_func ECO_TO=5_3_eco_func2 ECO_ONLY_IF_MISSED=1 \
 	  $(ECO_RUN) 5_3_eco_func2 openroad -exit -no_splash -no_init flow/route_eco.tcl
-	ECO_MODE=shift ECO_FROM=5_3_eco_func2 ECO_TO=5_3_eco_shift \
+	ECO_MODE=shift ECO_FROM=5_3_eco_func2 ECO_TO=5_3_eco_shift ECO_ONLY_IF_MISSED=1 \
 	  $(ECO_RUN) 5_3_eco_shift openroad -exit -no_splash -no_init flow/route_eco.tcl
 	ECO_MODE=shift ECO_FROM=5_3_eco_shift ECO_TO=5_3_eco_shift2 ECO_ONLY_IF_MISSED=1 \
 	  $(ECO_RUN) 5_3_eco_shift2 openroad -exit -no_splash -no_init flow/route_eco.tcl
