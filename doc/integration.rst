@@ -119,7 +119,7 @@ stitched by placement and are described only by the netlist.
 Chains  Clock        Flops a chain  Ports
 ======= ============ ============== ===========================================================
 0 to 14 ``clk``      477 or 478     ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]``
-15      ``ring_clk`` 165            ``scan_in[15]``, ``scan_out[15]``
+15      ``ring_clk`` 166            ``scan_in[15]``, ``scan_out[15]``
 ======= ============ ============== ===========================================================
 
 The lengths are those of the flow's chain report, written when placement stitches the chains. The clock tree stage
@@ -136,15 +136,15 @@ The enable is a buffer tree from the ``scan_en`` pin to the scan enable of every
 clock gate. Its worst delay at SS may be at most 5.5 ns: the 10 ns cycle less the latest change at 4.0 ns, and 0.5 ns
 for the setup time of the enable pins (at most 0.12 ns at SS) and the 27 ps setup uncertainty. ``make
 check-scan-enable`` times the tree at SS with ``scan_en`` released from its case analysis and fails above 5.5 ns. On
-the clock-tree stage of the flow (placement estimates, a rebuild of main at ``438968a``) it gives:
+release 1.3's final database, with its extracted parasitics (run record *Release 1.3*), it gives:
 
 ============================ ===== ================ ======================== ========================
 Enable pins                  Pins  Delay at SS      Change at 1.0 ns, after  Change at 4.0 ns, before
                                                     the cell's clock edge    the next edge
 ============================ ===== ================ ======================== ========================
-scan flops on ``clk``        7,168 120 to 2,030 ps  at least 0.80 ns         at least 4.25 ns
-scan flops on ``ring_clk``   165   48 to 454 ps     at least 0.95 ns         at least 5.63 ns
-clock-gate test enables      71    660 to 1,530 ps  at least 1.41 ns         at least 4.68 ns
+scan flops on ``clk``        7,168 128 to 2,161 ps  at least 0.84 ns         at least 4.10 ns
+scan flops on ``ring_clk``   166   45 to 454 ps     at least 0.95 ns         at least 5.62 ns
+clock-gate test enables      64    510 to 1,347 ps  at least 1.28 ns         at least 4.84 ns
 ============================ ===== ================ ======================== ========================
 
 Timing
@@ -301,6 +301,31 @@ FF ``max_clock_tree_path``      218.2 / 228.3           214.3 / 229.1
 At the ports nothing else changed: the LEF has the same 529 pins, shapes, size and layers (its obstruction rectangles
 start at x = 0.325 um, as in release 1.0), and the ``clk`` pin's capacitance in the models falls from 14.9 fF to 2.7 fF
 at SS, since the pin now drives one BUFx24 (run record *Release 1.2*, release run).
+
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's ports, pins and their order, outline, floorplan, supply grid and clock-tree design, and
+repairs three faults of the RTL. A core reset no longer shows ``PENDING`` for a read or two, and a ring reset leaves
+``STATUS.READY``, ``BUSY`` and ``FRAMES`` following the core, so that the reads around it return the core's values
+(interface manual, Status and Reset). The third repair concerns a build with 16 multiplier lanes only, and the block
+is built with 32. Software written to the interface manual needs no change.
+
+The block is laid out anew, so every view changes. The chip's tree must be balanced to release 1.3's models, whose
+``clk`` clock-tree arcs are about 14 ps shorter than release 1.2's (``write_timing_model`` on each release's final
+database, rise and fall):
+
+=============================== ======================= =======================
+Arc                             Release 1.2, ps         Release 1.3, ps
+=============================== ======================= =======================
+SS ``min_clock_tree_path``      239.5 / 254.1           225.0 / 238.5
+SS ``max_clock_tree_path``      320.1 / 336.3           306.7 / 320.4
+FF ``min_clock_tree_path``      160.6 / 171.1           150.7 / 159.7
+FF ``max_clock_tree_path``      214.3 / 229.1           207.0 / 221.0
+=============================== ======================= =======================
+
+The scan chains hold one more ``ring_clk`` flop (Shift mode). The LEF keeps the same 529 pins, shapes, size and
+layers, and the file equals release 1.2's (run record *Release 1.3*, release run).
 
 Open and estimated items
 ------------------------

@@ -29,6 +29,10 @@ release_1_2b   972abe9  global route   +1.9     0        +4.0 (FF)   0         n
 release_1_2    e5bb06a  detailed route +26.4    0        -8.0 (FF)   0         0            7,630
 release_1_2    e5bb06a  post-route     +25.9    0        -4.6 (FF)   0         0            7,630
 release_1_2    b1b2e8e  sign-off       +25.9    0        +4.1 (FF)   0         0            7,534
+release_1_3    8175171  detailed route +44.9    0        -9.1 (FF)   0         0            7,622
+release_1_3    8175171  post-route     n/a      n/a      n/a         0         199          7,623
+release_1_3    ecb1221  post-route     +46.4    0        +3.1 (FF)   0         0            7,623
+release_1_3    fa69acb  sign-off       +44.3    0        +4.3 (FF)   0         0            7,523
 ============== ======== ============== ======== ======== =========== ========= ============ ======================
 
 ``bench_mutants`` records the bench and mutants runs on the RTL.
@@ -52,3 +56,6 @@ repair, and ``release_1_2b`` the second clock-tree attempt through global routin
 flow's own extraction), its post-route stage, whose functional check failed, and the post-route stage of ``b1b2e8e``
 run again by make in the same clone, with sign-off's figures (the flow's cell area at global route and after routing,
 sign-off's on the final database).
+``release_1_3`` is release 1.3's release run in a clean clone of ``8175171``: its detailed route (the flow's own
+extraction), the post-route stage's incremental route that left 199 markers, the same stage of ``ecb1221`` routing the
+whole block again, and sign-off's figures on the final database of ``fa69acb`` (runs/release_1_3.rst).
