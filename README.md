@@ -7,20 +7,22 @@ box meets it, the engine forms 100 logits as 32-term dot products, maps them thr
 bilinearly by four, crops to the box, thresholds, and arbitrates every pixel against the stored label. The block is
 hardened flat as `tisza_mae` on ASAP7 at 1.125 GHz (889 ps) at SS, with ten SRAM macros.
 
-![routed layout](runs/release_1_2.png)
+![routed layout](runs/release_1_3.png)
 
 ## Targets and results
 
-Main is release 1.2: release 1.1's function (the `MIN_SCORE` register) implemented anew with a designed clock tree and
-a hold repair sized to what sign-off needs (specification, Clock tree). The figures below are release 1.2's, from its
-release run (`runs/release_1_2.rst`): a clean clone with an empty build folder, built by `make signoff` (the whole flow,
-`signoff run` and every project check) at `e5bb06a` through detailed routing and, after the post-route stage's fix
-`b1b2e8e`, again from the post-route stage on; this `make signoff` failed only `rebuilt` and `record`
-(SIGNOFF FAIL, 28 checks passed) and the project's `check-floorplan`. Once the rebuilt views (`427a2b0`) were
-committed, neither touching a flow input, `signoff run --record` in the same clone gave SIGNOFF PASS with 29 checks
-and wrote the record of figures (`7cc5210`). `make signoff` and `signoff run --release` in the same clone at `8310eb5`
-then each gave SIGNOFF PASS, 30 checks (`record` 17 of 17); the second `make signoff`'s project checks, which repeat
-the first's on the same database, had not ended when this README was written. `runs/` has the records of the runs and `runs/runs.rst` their table.
+Main is release 1.3: release 1.2's function, flow and floorplan with three repairs of the RTL (the 16-lane pass rate,
+`PENDING` through a core reset and `STATUS` around a ring reset), a bound on `scan_en` for the chip's test controller,
+and the rules that the interface manual now states for the crossings and clocks. The figures below are release 1.3's,
+from its release run (`runs/release_1_3.rst`): a clean clone of `8175171` with an empty build folder and an empty HOME,
+built by `make final views`, with the post-route stage's fixes `ecb1221` and `fa69acb` pulled in when its first round
+could not route clean and its shift rounds would have added a whole-block route for met slack. `signoff run --record` in the same clone at `91409e2` (the views committed) gave SIGNOFF PASS
+with 29 checks and wrote the record of figures (`862b222`), and `signoff run --release` at `862b222` gave SIGNOFF PASS,
+30 checks (`record` 17 of 17). The project's checks (`make signoff-checks`) pass but for `check-floorplan`
+(utilization) and `check-clock` (14 port registers outside the 30 ps window), both listed in `signoff/pending`, so
+release 1.3 is signed off by the command but misses two of the project's own targets. A `make signoff` at `93074f5` in
+the same clone, which rebuilt nothing, was still running when this README was written.
+`runs/` has the records of the runs and `runs/runs.rst` their table.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -28,47 +30,57 @@ the first's on the same database, had not ended when this README was written. `r
 | bit-exact to the model | every label beat | 12 of 12 bench runs pass | sign-off `bench` |
 | logit latency | at most 13 cycles | 12 (assertion in every run) | bench |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, in CI |
-| mutants | 85% caught, 70% in control | 29 of 30, 19 of 20 | sign-off `mutants`, in CI |
-| size | about 50,000 cells | 54,437 synthesized, 56,697 placed after routing | sign-off `size` |
-| setup, 889 ps clock | met at every corner, 5% OCV, 27 ps uncertainty | func +25.9 ps SS, +141.2 ps TT, +188.8 ps FF; shift +514.6 ps SS | sign-off `slack` |
-| hold | met at every corner | +18.6 ps SS, +10.2 ps TT, +4.1 ps FF, in both modes | sign-off `slack` |
-| utilization | 54% within one point | 52.98% (7,534 um2 of cells, taps and 9,138 um2 of macros: 16,772 of 31,659 um2): missed, listed in `signoff/pending` | `make check-floorplan` on the final database |
+| mutants | 85% caught, 70% in control | 29 of 30, 18 of 20 | sign-off `mutants`, in CI |
+| size | about 50,000 cells | 54,432 synthesized, 56,724 placed after routing | sign-off `size` |
+| setup, 889 ps clock | met at every corner, 5% OCV, 27 ps uncertainty | func +44.3 ps SS, +149.1 ps TT, +199.7 ps FF; shift +525.9 ps SS | sign-off `slack` |
+| hold | met at every corner | +20.4 ps SS, +11.3 ps TT, +4.3 ps FF, in both modes | sign-off `slack` |
+| utilization | 54% within one point | 52.94% (7,523 um2 of cells, taps and 9,138 um2 of macros: 16,761 of 31,659 um2): missed, listed in `signoff/pending` | `make check-floorplan` on the final database |
 | outline | frozen at RTL freeze | die 258.12 by 129.06 um (33,313 um2), core 253.80 by 124.74 um | sign-off `goals`, `make check-floorplan` |
 | routing | no violations, M2 to M7 | 0 router violations, no open or short, overflow 0 | sign-off `routing` |
 | DRC, LVS | clean | DRC 0 violations in the judged rules; LVS 7 of 7 | sign-off `drc`, `lvs` |
-| static IR drop | at most 3% a rail | 8.1 mV (1.16%) at worst | sign-off `ir` |
-| power | reported | 98.3 mW on the workload, 76.8 mW of it macros, 4.46 mW clock | sign-off `power` |
-| clock tree | port registers within 30 ps of the mean arrival | 693 port registers from 271.2 to 311.7 ps about a mean of 294.6 ps at SS | sign-off `clocks`, `make check-clock` |
+| static IR drop | at most 3% a rail | 8.4 mV (1.20%) at worst | sign-off `ir` |
+| power | reported | 98.2 mW on the workload, 76.8 mW of it macros, 4.42 mW clock | sign-off `power` |
+| clock tree | port registers within 30 ps of the mean arrival | 693 port registers from 252.7 to 301.9 ps about a mean of 285.5 ps at SS: 14 are 31.2 to 32.8 ps early, missed, listed in `signoff/pending` (sign-off's own bound of 44.5 ps passes) | sign-off `clocks`, `make check-clock` |
 | SLVT share | at most 35% | 0% | `make check-vt` |
 | byte slices | every slice register in its band | 0 of 1,808 outside | `make check-slices` |
-| scan | 16 chains, 15 on `clk` | 16 chains, shift passes through all on the final netlist | `make check-scan-shift` |
+| scan | 16 chains, 15 on `clk` | 16 chains, shift passes through all on the final netlist; `scan_en` reaches every enable within 2,161 ps at SS, against 5.5 ns | `make check-scan-shift`, `make check-scan-enable` |
 | reset, four-state | no control output unknown | pass | `make check-reset-x` |
-| hand-off LEF | pins in order on north and south, supplies on M7, M8 and M9 free | pass; release 1.1's 529 pins, size and layers | `make check-lef` |
+| hand-off LEF | pins in order on north and south, supplies on M7, M8 and M9 free | pass; the file equals release 1.2's | `make check-lef` |
 | equivalence and RTL proof | proved | equiv 6 of 6, rtl 6 of 6, gate simulation 24 of 24 | sign-off `equiv`, `rtl`, `gatesim` |
 
-Release 1.2's own targets, against release 1.1 (`8f8824d`, signed off):
+Release 1.2's own targets, against release 1.1 (`8f8824d`, signed off), and where release 1.3 stands on them:
 
-| Target | Release 1.1 | Release 1.2 | Goal | Run |
-|---|---|---|---|---|
-| clock power | 6.780 mW | 4.456 mW (65.7%) | at most 80%, 5.42 mW | sign-off `goals` (`clock_power_mw`) |
-| power | 100.525 mW | 98.262 mW | below 100.5 mW | sign-off `goals` (`power_mw`) |
-| cell area | 7,758.7 um2 | 7,533.6 um2 | below 7,758.6 um2 | sign-off `goals` (`cell_area_um2`) |
-| hold cells | 2,396 | 1,106 | at most 1,198 | `make report-hold-cells` |
-| `clk` tree cells that drive nothing | 542 | 0 (827 cells, 71 of them clock gates) | none | `make check-clock-loads` |
-| mean `clk` insertion at SS | 354.0 ps | 294.6 ps, LVT only | at most 300 ps | `make check-clock-insertion` |
-| port registers | within 30 ps | within 30 ps | within 30 ps | `make check-clock` |
-| setup, func, SS / TT / FF | +5.8 / +104.0 / +155.4 ps | +25.9 / +141.2 / +188.8 ps | no worse | sign-off `slack` |
-| hold, SS / TT / FF | +24.0 / +14.1 / +7.0 ps | +18.6 / +10.2 / +4.1 ps | met | sign-off `slack` |
-| utilization | 53.7% | 52.98% | 54% within one point | `make check-floorplan`: missed |
+| Target | Release 1.1 | Release 1.2 | Release 1.3 | Goal | Run |
+|---|---|---|---|---|---|
+| clock power | 6.780 mW | 4.456 mW (65.7%) | 4.423 mW | at most 80%, 5.42 mW | sign-off `goals` (`clock_power_mw`) |
+| power | 100.525 mW | 98.262 mW | 98.227 mW | below 100.5 mW | sign-off `goals` (`power_mw`) |
+| cell area | 7,758.7 um2 | 7,533.6 um2 | 7,523.0 um2 | below 7,758.6 um2 | sign-off `goals` (`cell_area_um2`) |
+| hold cells | 2,396 | 1,106 | 1,111 | at most 1,198 | `make report-hold-cells` |
+| `clk` tree cells that drive nothing | 542 | 0 (827 cells, 71 clock gates) | 0 (826 cells, 64 clock gates) | none | `make check-clock-loads` |
+| mean `clk` insertion at SS | 354.0 ps | 294.6 ps, LVT only | 285.5 ps, LVT only | at most 300 ps | `make check-clock-insertion` |
+| port registers | within 30 ps | within 30 ps | 14 of 693 at 31.2 to 32.8 ps | within 30 ps | `make check-clock`: missed |
+| setup, func, SS / TT / FF | +5.8 / +104.0 / +155.4 ps | +25.9 / +141.2 / +188.8 ps | +44.3 / +149.1 / +199.7 ps | no worse | sign-off `slack` |
+| hold, SS / TT / FF | +24.0 / +14.1 / +7.0 ps | +18.6 / +10.2 / +4.1 ps | +20.4 / +11.3 / +4.3 ps | met | sign-off `slack` |
+| utilization | 53.7% | 52.98% | 52.94% | 54% within one point | `make check-floorplan`: missed |
 
-The worst paths by mode and corner and the run's notes are in `runs/release_1_2.rst`; release 1.0's and 1.1's are in
-`runs/release_1_0.rst` and `runs/release_1_1.rst`.
+Release 1.3's own targets, against release 1.2:
+
+| Target | Release 1.2 | Release 1.3 | Run |
+|---|---|---|---|
+| 16-lane pass rate | 205 cycles a pass, 2 more a tile; 205.25 on the workload | 200p for p passes a tile; 200 on the workload | `make bench-lanes16` (`pass_rate`, `workload`) |
+| `PENDING` through a core reset | 1 for a read or two in about one reset in four | 0 on every read, 32 resets | bench `pending_core_reset` |
+| `STATUS` around a ring reset | `FRAMES` and `BUSY` 0 at R3, and at E1 and E2 after a late frame | the core's values on every answered read, 24 resets | bench `status_resets` |
+| `scan_en` | no timing in any mode | stable one shift cycle before a capture edge and after it; tree 2,161 ps at SS | `make check-scan-enable` |
+
+The worst paths by mode and corner and the run's notes are in `runs/release_1_3.rst`; earlier releases' are in
+`runs/release_1_0.rst`, `runs/release_1_1.rst` and `runs/release_1_2.rst`.
 
 ## Releases
 
 | Release | Commit | Signed off | Open |
 |---|---|---|---|
-| 1.2 | `8310eb5` (flow `b1b2e8e`, views `427a2b0`, record `7cc5210`) | SIGNOFF PASS, 29 checks, in a full `signoff run --record` in the release run's clean clone (`runs/release_1_2.rst`); every project check passes but `check-floorplan` (utilization); `make signoff` and `signoff run --release` at `8310eb5` in the same clone: SIGNOFF PASS, 30 checks | `signoff/pending`: utilization 52.98% against 54% within one point; the items under Known weaknesses below |
+| 1.3 | `862b222` (RTL `8175171`, post-route stage `fa69acb`, views `91409e2`, record `862b222`) | SIGNOFF PASS, 29 checks, in `signoff run --record` in the release run's clean clone (`runs/release_1_3.rst`), and 30 checks in `signoff run --release` at `862b222`; every project check passes but `check-floorplan` and `check-clock` | `signoff/pending`: utilization 52.94% against 54% within one point, 14 port registers 31.2 to 32.8 ps from the mean `clk` arrival against 30 ps; the items under Known weaknesses below |
+| 1.2 | `8310eb5` (flow `b1b2e8e`, views `427a2b0`, record `7cc5210`) | SIGNOFF PASS, 29 checks, in a full `signoff run --record` in the release run's clean clone (`runs/release_1_2.rst`); every project check passes but `check-floorplan` (utilization); `make signoff` and `signoff run --release` at `8310eb5` in the same clone: SIGNOFF PASS, 30 checks | utilization 52.98% against 54% within one point; the three faults that release 1.3 repairs |
 | 1.0 | `05c2b79` | yes: `make signoff` and `signoff run --release` give SIGNOFF PASS, and every project check passes; rebuilt from a clean clone of `c5ec114` on 2026-12-24 with the same figures (`runs/release_1_1.rst`) | nothing in `signoff/pending`; the items under Known weaknesses below |
 | 1.1 | `8f8824d` (ECO scripts `6cc6cc9`, views `37e11c5`) | yes: `signoff run --release` gives SIGNOFF PASS, 31 checks, and every project check passes; `make signoff` at one go at `8f8824d` in the clean clone (release 1.0's build of `c5ec114` carried over, make rebuilt nothing) gave SIGNOFF PASS for both releases and passed every project check | nothing in `signoff/pending`; the items under Known weaknesses below |
 
@@ -88,38 +100,48 @@ empty build folder, then release 1.1 by the ECO on its database, and signs off b
     signoff run signoff/tisza_mae.toml --release
     signoff run signoff/tisza_mae_1_1.toml --release
 
-The sign-off lock of that time held the locked limits alone. The present lock also holds release 1.1's bench, which
-main carries from release 1.2 on, so at `8f8824d`, whose bench is release 1.0's, the `lock` check passes only against
-the lock of that time.
+The sign-off lock of that time held the locked limits alone, and so does the present one. During release 1.2 it also
+held release 1.1's bench, so at `8f8824d`, whose bench is release 1.0's, and at `8310eb5`, the `lock` check passes only
+against the lock of its time. Release 1.1's ECO scripts, patch and configuration are also kept in `eco/`, which main's
+build and CI do not read; they run at `8f8824d`.
 
 From release 1.2 on, main's RTL, model, bench and `design.json` are those of release 1.1 (the patch applied), and the
-ECO scripts, the 1.1 configuration and the 1.1 targets have left main; they stay at `8f8824d`. Release 1.2 is rebuilt
-from a clean clone of main by `make signoff` (about 2 h 10 min at 8 threads: detailed routing 73 min, the post-route
-stage 80 min) and `signoff run signoff/tisza_mae.toml --release`; `views/` holds its LEF abstract and timing models.
+1.1 targets have left main's Makefile. Release 1.2 is rebuilt at `8310eb5`. Release 1.3 is rebuilt from a clean clone of
+main by `make signoff` (about 2 h at 8 threads: detailed routing 54 min and the post-route stage's whole-block route
+53 min) and `signoff run signoff/tisza_mae.toml --release`; `views/` holds its LEF abstract and timing models.
 
 ## Status
 
 Closed: specification, interface manual and design review; reference model; the RTL of every unit, frozen with the
 outline, and the label-tile hand-over that lets one-pass tiles run at 128 cycles; the self-checking bench with twelve
 runs; constraints for both modes; the Tcl flow through GDS, with scan, clock tree, byte-slice placement, hold repair in
-both modes at global route and a post-route ECO stage that reroutes only the nets that it touches; the project's own
+both modes at global route and a post-route stage that routes the block again after a repair; the project's own
 checks; hand-off views built as one set with a manifest (`make views`), the LEF abstract and SS and FF timing models
 committed in `views/`; the integration manual (`doc/integration.rst`); release 1.1 as an ECO (at `8f8824d`), with its
-review rows, bench cases, views and run record; release 1.1's function on main, with the bench equal to the locked one;
-CI (`make ci`, 18.8 minutes in a clean clone at `1315b70`).
+review rows, bench cases, views and run record; release 1.1's function on main; CI (`make ci`, 14.3 minutes in a clean
+clone at `addde53`).
 
 Release 1.2: the baseline of release 1.1's clock power, tree and hold cells (`runs/release_1_2.rst`); the clock tree
 designed and reviewed (specification, Clock tree; design review, Release 1.2) and built by the flow
 (`flow/clock_tree.tcl`, `flow/cts.tcl`), with the hold repair's margins set from the measured gap; a post-route stage
 in two rounds a mode whose second round mends the extraction's misses with one cell an endpoint (review rows R1 and
-R2); the release run with its views and record (Targets and results, above). Two earlier attempts are recorded beside
+R2); the release run with its views and record (`runs/release_1_2.rst`). Two earlier attempts are recorded beside
 it: the first run (`6704d54`, insertion 304.6 ps, 1,212 hold cells, routed) and the BUFx24 variant (stopped at the
 clock-tree stage).
 
-Open for release 1.2: utilization 52.98% against 54% within one point (`signoff/pending`): the outline is fixed at RTL
-freeze and release 1.2 takes 225 um2 of cells out, as its cell-area target asks. The clock-gating check at the clones of
-`upsampler.lanes_gate` (review row C6) has no margin of its own; in the release run it is within the block's worst
-setup slack, +25.9 ps at SS.
+Release 1.3: the three repairs of the RTL with a bench test each that fails on release 1.2's RTL (`pass_rate`,
+`pending_core_reset`, `status_resets`; `runs/release_1_3.rst`), the 16-lane bench in CI, `make check-scan-enable` and
+the integration manual's rule for `scan_en` around a capture, the interface manual's rules for the crossings, clocks,
+first window, instance rate and `FRAME_TILES` changes, and the release run with its views and record.
+
+Open for release 1.3, both in `signoff/pending`: utilization 52.94% against 54% within one point, because the outline
+is fixed at RTL freeze and release 1.2 took 225 um2 of cells out, as its cell-area target asked; and 14 of 693 port
+registers (`proto_ingest.head_data`) that arrive 31.2 to 32.8 ps before the mean `clk` arrival of 285.5 ps at SS,
+against 30 ps (`make check-clock`). The tree is release 1.2's design, but its extracted insertion came out 0.905 of the
+clock-tree stage's estimate (release 1.2: 0.934), and the window was already missed on the routed database before the
+post-route stage; mending it needs another run of the tree and routing. The clock-gating check at the clones
+of `upsampler.lanes_gate` (review row C6) has no margin of its own; in the release run it is within the block's worst
+setup slack, +44.3 ps at SS.
 
 Known weaknesses, not failing any check (those of the ECO concern release 1.1 at `8f8824d`):
 
@@ -127,14 +149,17 @@ Known weaknesses, not failing any check (those of the ECO concern release 1.1 at
   small branches get a leaf buffer for every 8 to 10 registers, and the branch means still spread by about 50 ps
   after the roots are sized, because the largest branches keep one more level (`runs/release_1_2.rst`).
 - The ratio of extracted to estimated insertion is not stable: 0.887 for release 1.1's tree, 0.985 for release 1.2's
-  first run and 0.934 for its release run (294.6 ps on the final database against 315.5 ps estimated at the clock-tree
-  stage), so the clock-tree stage's estimate bounds the insertion only loosely.
+  first run, 0.934 for its release run and 0.905 for release 1.3's (285.5 ps on the final database against 315.6 ps
+  estimated at the clock-tree stage), so the clock-tree stage's estimate bounds the insertion only loosely.
 - `make report-hold-causes` still computes its what-if rows with release 1.1's repair margins (12 ps, and 20 ps more at
   the macros), not release 1.2's 4 ps and 10 ps; its split of the need by cause does not depend on them.
-- The post-route stage's detailed route spends most of its time in two whole-die iterations, whatever the number of
-  nets it reroutes (6 nets took 30 minutes in the release run's second round).
+- A post-route round that changes the netlist routes the whole block again (2,987 s at 12 threads for 14 hold cells in
+  release 1.3's release run), because the router's incremental route on this block left 199 spacing markers between
+  clock wires and the rails that it did not clear (`runs/release_1_3.rst`); the cause inside the router was not found.
+  The full route changes every net's parasitics, so a round's margin must cover the route's own noise.
 - The new report and check scripts repeat a few lines of library loading and database checks from the older ones
-  (`scripts/check_clock_tree.tcl` and `scripts/check_clock.tcl`, `scripts/report_clock_tree.tcl` and `flow/views.tcl`).
+  (`scripts/check_clock_tree.tcl`, `scripts/check_clock.tcl` and `scripts/check_scan_enable.tcl`,
+  `scripts/report_clock_tree.tcl` and `flow/views.tcl`).
 
 - Release 1.0's post-route ECO routes with every start net free, so a few nets take 30 to 60 minutes and 24 GB while
   the router walks the whole die (`runs/eco_stage.rst`). Release 1.1's ECO holds the start nets' wires as fixed shapes
@@ -146,18 +171,25 @@ Known weaknesses, not failing any check (those of the ECO concern release 1.1 at
   spread over the die would check the whole die (268 s and 34 GB at 8 threads). In the held-wire route the block's
   bounding box grows to x = 0, which widens the LEF abstract's obstructions by 0.325 um at the west edge; the cause
   was not found.
-- Hold repair adds 1,106 cells: 934 in front of logic gates, 107 at a flop's D, 65 at a scan input and none at a
-  macro. On a sample of 249 of them, the repair margin is the largest part of the need, ahead of clock OCV and leaf skew
-  (`make report-hold-causes`, `runs/release_1_2.rst`).
-- Hold at FF is +4.1 ps in both modes, the least margin at any corner (sign-off `slack`, `runs/release_1_2.rst`).
+- Hold repair adds 1,111 cells: 939 in front of logic gates, 94 at a flop's D, 77 at a scan input and 1 at a macro. In release 1.2, on a sample of 249 of them, the repair margin
+  was the largest part of the need, ahead of clock OCV and leaf skew (`make report-hold-causes`,
+  `runs/release_1_2.rst`); that split was not measured again on release 1.3.
+- Hold at FF is +4.3 ps in both modes, the least margin at any corner (sign-off `slack`, `runs/release_1_3.rst`).
 - A tile that no box meets can pause the label writes of the next tile with passes by up to 128 cycles at full rate,
   because that tile's window starts to load only after the last pass before has read its own window (76 cycles at 32
   lanes) and its first pass then follows the drain. The label port idles for at most 8 of those cycles (design review
   H3, H4).
 - At `8f8824d`, the ECO scripts in `eco/` repeat parts of `flow/route_eco.tcl` (pin sets of nets, the wire teardown, the router's
   retry on DRT-1231), because the released flow's scripts stay unchanged so that release 1.0 rebuilds as it was.
-- Four mutants survive with reasons in `runs/bench_mutants.rst`; one branch of the configuration crossing (a commit
-  while a set is in flight) is not reached by the bench.
+- Three mutants survive with reasons in `runs/bench_mutants.rst`: two unused macro reads and release 1.0's survivor 93,
+  which copies the status snapshot on every `ring_clk` edge and shows only at clocks slower than the interface manual
+  allows.
+- With Verilator's random initial values (`+verilator+rand+reset+2` with `+verilator+seed+2`, `3` or `6`), RTL
+  assertions in the upsampler fire at time 0, before reset has acted; the bench's runs use seeds where they do not, and
+  the netlists' gate simulation, which has no assertions, starts from random values and passes.
+- The bench's note on pass orders prints its expected pauses for 32 lanes also in the 16-lane run; it is a printed
+  note, not a check.
+- The status tests also run `clk` at 5 ns, beyond the 2 ns that the interface manual allows; they pass there too.
 - The macros' timing views are typical only; sign-off notes that paths through them are estimates, and their power is
   the 3 mW each that the limits assume.
 
@@ -176,6 +208,7 @@ Known weaknesses, not failing any check (those of the ECO concern release 1.1 at
 | `views/` | the committed hand-off views written by `make views`: LEF abstract and SS and FF timing models (release 1.1's until release 1.2's are built) |
 | `tests/` | model self-test, unit benches, test cases and check inputs |
 | `runs/` | the table of runs and a record of each run that decided something |
+| `eco/` | release 1.1's ECO scripts, patch and sign-off configuration, which run at `8f8824d`; main's build and CI do not read them |
 
 ## Tools
 
@@ -189,7 +222,8 @@ copied here.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command of continuous integration: `make ci` |
-| `make ci` | model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan check, and the 16-lane bench (`make bench-lanes16`) |
+| `make bench-lanes16` | the top-level bench on a 16-lane copy of the RTL: the pass-rate test and the workload at 200 cycles a pass |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make route` / `make eco` / `make final` | clock tree, routing, post-route ECO, fill, GDS |
 | `make views` | the hand-off set in `build/views`: GDS, LEF abstract, SS and FF Liberty, netlist, SPEF a corner, SDC a mode, pin order, slice script and `MANIFEST.txt` |
@@ -197,6 +231,7 @@ copied here.
 | `make report-clock-power`, `make report-hold-causes` | the clock group's power split by part of the tree; the hold cells' need split into skew, OCV, margin and the rest |
 | `make check-clock-loads`, `make check-clock-insertion` | no clock-tree cell that drives nothing; `clk` mean insertion at SS at most 300 ps with LVT clock cells |
 | `make check-lef`, `make check-floorplan`, `make check-slices` | the hand-off abstract, the outline and floorplan, the byte slices |
+| `make check-scan-enable` | `scan_en`'s tree timed at SS from the pin to every scan-flop and clock-gate enable, against the 5.5 ns of the integration manual, Shift mode |
 | `make report-clock-tree`, `make report-hold-cells` | the clock tree's levels, insertion and skew at SS and FF; the hold cells by where their paths continue, against the limit of 1,198 |
 | `make check-selftest` | every project check on its bad input, each of which must fail |
 
