@@ -122,6 +122,11 @@ tree is release 1.2's design and the clock-tree stage balanced the branches to t
 extracted insertion came out 0.905 of the estimate against 0.934 in release 1.2, and the branch of
 ``proto_ingest.head_data`` more so. Mending it needs the tree and routing to be run again, which did not fit this run.
 
+``signoff run --release`` at ``862b222`` (the record and ``signoff/pending`` committed) gave SIGNOFF PASS with 30
+checks, ``record`` 17 of 17. ``make signoff`` at ``93074f5`` in the same clone rebuilt nothing, and gave SIGNOFF PASS with 30 checks (``record``
+17 of 17) and the same project checks: every one passes but ``check-floorplan`` and ``check-clock``, so make ended with
+exit status 2. CI (``.ci/run`` on a clean clone of ``93074f5``, empty HOME) passed in 18.6 minutes.
+
 Open
 ----
 

@@ -20,8 +20,9 @@ could not route clean and its shift rounds would have added a whole-block route 
 with 29 checks and wrote the record of figures (`862b222`), and `signoff run --release` at `862b222` gave SIGNOFF PASS,
 30 checks (`record` 17 of 17). The project's checks (`make signoff-checks`) pass but for `check-floorplan`
 (utilization) and `check-clock` (14 port registers outside the 30 ps window), both listed in `signoff/pending`, so
-release 1.3 is signed off by the command but misses two of the project's own targets. A `make signoff` at `93074f5` in
-the same clone, which rebuilt nothing, was still running when this README was written.
+release 1.3 is signed off by the command but misses two of the project's own targets. `make signoff` at `93074f5` in
+the same clone rebuilt nothing and gave SIGNOFF PASS, 30 checks, with the same two project checks failing (make's exit
+status 2).
 `runs/` has the records of the runs and `runs/runs.rst` their table.
 
 | Target | Requirement | Measured | Run |
