@@ -261,8 +261,8 @@ Release 1.1 is an ECO on release 1.0's routed database (specification, Release 1
 pins and their order, the supply grid and the place of every cell of release 1.0 are unchanged, and the sign-off
 ``frozen`` check holds them. At commit ``8f8824d`` its views are built by ``make release-1.1-views`` into
 ``build/release_1_1/views`` with their own manifest, and its LEF abstract and timing models are committed in
-``views/release_1_1/``. From release 1.2 on, main carries release 1.1's function, and ``views/`` holds release 1.1's
-abstract and models until release 1.2's are built.
+``views/release_1_1/``. From release 1.2 on, main carries release 1.1's function, and ``views/`` holds the abstract
+and models of the release that main builds.
 
 ======================================= ================================================================================
 View                                    Change from release 1.0

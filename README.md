@@ -206,7 +206,7 @@ Known weaknesses, not failing any check (those of the ECO concern release 1.1 at
 | `flow/` | the Tcl flow, a file a stage, driven by the `Makefile` |
 | `scripts/` | the flow's helpers and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the list of open items (`pending`) |
-| `views/` | the committed hand-off views written by `make views`: LEF abstract and SS and FF timing models (release 1.1's until release 1.2's are built) |
+| `views/` | the committed hand-off views written by `make views`: LEF abstract and SS and FF timing models (release 1.3's) |
 | `tests/` | model self-test, unit benches, test cases and check inputs |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `eco/` | release 1.1's ECO scripts, patch and sign-off configuration, which run at `8f8824d`; main's build and CI do not read them |
