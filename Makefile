@@ -113,11 +113,12 @@ $(FLOW_DIR)/5_2_route.stamp: $(FLOW_DIR)/5_1_grt.odb FORCE
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.stamp
 	$(RUN) 5_2_route openroad -exit -no_splash -no_init flow/detail_route.tcl
 
-# Post-route ECO on the flow's extracted parasitics: functional mode in two rounds, the second only
-# where the first round's extraction still misses, then shift mode in two such rounds, which
-# repair only misses, since a round that changes the netlist routes the whole block again. A
-# functional check at the end.
-ECO := flow/route_eco.tcl flow/clock_trunk.tcl flow/timing_check.tcl constraints/shift.sdc
+# Post-route ECO on the flow's extracted parasitics: functional mode in three rounds, each after the
+# first only where the round before it left a timing miss or a broken slew or capacitance limit,
+# then shift mode in two such rounds, since a round that changes the netlist routes the whole block
+# again. At the end, the functional timing and both modes' slew and capacitance limits.
+ECO := flow/route_eco.tcl flow/electrical.tcl flow/electrical_check.tcl flow/clock_trunk.tcl \
+  flow/timing_check.tcl constraints/shift.sdc
 ECO_THREADS := 12
 ECO_RUN = ECO_THREADS=$(ECO_THREADS) $(RUN)
 
@@ -129,14 +130,21 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp
 	  $(ECO_RUN) 5_3_eco_func openroad -exit -no_splash -no_init flow/route_eco.tcl
 	ECO_MODE=func ECO_FROM=5_3_eco_func ECO_TO=5_3_eco_func2 ECO_ONLY_IF_MISSED=1 \
 	  $(ECO_RUN) 5_3_eco_func2 openroad -exit -no_splash -no_init flow/route_eco.tcl
-	ECO_MODE=shift ECO_FROM=5_3_eco_func2 ECO_TO=5_3_eco_shift ECO_ONLY_IF_MISSED=1 \
+	ECO_MODE=func ECO_FROM=5_3_eco_func2 ECO_TO=5_3_eco_func3 ECO_ONLY_IF_MISSED=1 \
+	  $(ECO_RUN) 5_3_eco_func3 openroad -exit -no_splash -no_init flow/route_eco.tcl
+	ECO_MODE=shift ECO_FROM=5_3_eco_func3 ECO_TO=5_3_eco_shift ECO_ONLY_IF_MISSED=1 \
 	  $(ECO_RUN) 5_3_eco_shift openroad -exit -no_splash -no_init flow/route_eco.tcl
 	ECO_MODE=shift ECO_FROM=5_3_eco_shift ECO_TO=5_3_eco_shift2 ECO_ONLY_IF_MISSED=1 \
 	  $(ECO_RUN) 5_3_eco_shift2 openroad -exit -no_splash -no_init flow/route_eco.tcl
 	MODE=func TIMING_DB=5_3_eco_shift2.odb TIMING_SPEF=5_3_eco_shift2.spef TIMING_STAGE=5_3_eco_func_check \
 	  $(RUN) 5_3_eco_func_check openroad -exit -no_splash -no_init flow/timing_check.tcl
-	cat $(FLOW_DIR)/5_3_eco_func.rpt $(FLOW_DIR)/5_3_eco_func2.rpt $(FLOW_DIR)/5_3_eco_shift.rpt \
-	  $(FLOW_DIR)/5_3_eco_shift2.rpt $(FLOW_DIR)/5_3_eco_func_check_summary.rpt \
+	MODE=func CHECK_DB=5_3_eco_shift2.odb CHECK_SPEF=5_3_eco_shift2.spef CHECK_STAGE=5_3_eco_func_electrical \
+	  $(RUN) 5_3_eco_func_electrical openroad -exit -no_splash -no_init flow/electrical_check.tcl
+	MODE=shift CHECK_DB=5_3_eco_shift2.odb CHECK_SPEF=5_3_eco_shift2.spef CHECK_STAGE=5_3_eco_shift_electrical \
+	  $(RUN) 5_3_eco_shift_electrical openroad -exit -no_splash -no_init flow/electrical_check.tcl
+	cat $(FLOW_DIR)/5_3_eco_func.rpt $(FLOW_DIR)/5_3_eco_func2.rpt $(FLOW_DIR)/5_3_eco_func3.rpt \
+	  $(FLOW_DIR)/5_3_eco_shift.rpt $(FLOW_DIR)/5_3_eco_shift2.rpt $(FLOW_DIR)/5_3_eco_func_check_summary.rpt \
+	  $(FLOW_DIR)/5_3_eco_func_electrical.rpt $(FLOW_DIR)/5_3_eco_shift_electrical.rpt \
 	  $(FLOW_DIR)/5_3_eco_*.time > $(FLOW_DIR)/5_3_eco.rpt
 	mv $(FLOW_DIR)/5_3_eco_shift2.odb $@
 

@@ -1,6 +1,7 @@
 source flow/corners.tcl
 source flow/reports.tcl
 source flow/slice_bands.tcl
+source flow/electrical.tcl
 
 set mode $::env(ECO_MODE)
 set from $::env(ECO_FROM)
@@ -21,12 +22,6 @@ set ::clock_tree_built 1
 read_constraints constraints/$mode.sdc $report
 read_spef -corner ss $flow_dir/$from.spef
 read_spef -corner ff $flow_dir/$from.spef
-
-# slew and capacitance limits that the extracted wires break
-proc electrical_violations {} {
-  set text [captured {report_check_types -max_slew -max_capacitance -violators}]
-  return [regexp -all {\(VIOLATED\)} $text]
-}
 
 # the pins of a net, by instance and master pin, and its ports
 proc net_pins {net} {
@@ -139,13 +134,14 @@ proc mend_hold {misses hold_margin setup_margin prefix} {
   return $report
 }
 
+set electrical [electrical_violations]
 set handle [open $flow_dir/$to.rpt w]
-puts $handle [format "%s mode before: %s; slew and capacitance violations %d" $mode [corner_slacks] \
-  [electrical_violations]]
+puts $handle [format "%s mode before: %s; slew and capacitance violations %d" $mode [corner_slacks] $electrical]
 close $handle
 
-# A second round repairs only what the first round's extraction shows missed.
-if {[info exists ::env(ECO_ONLY_IF_MISSED)] && [corners_met 0]} {
+# A later round repairs only what the round before it left: timing that the extraction misses, or
+# slew and capacitance limits that its route broke.
+if {[info exists ::env(ECO_ONLY_IF_MISSED)] && [corners_met 0] && $electrical == 0} {
   set handle [open $flow_dir/$to.rpt a]
   puts $handle "repair: not run, $mode mode met at both corners; nets rerouted 0"
   puts $handle [format "runtime %d s" [expr {[clock seconds] - $start}]]
@@ -162,7 +158,7 @@ if {[info exists ::env(ECO_ONLY_IF_MISSED)] && [corners_met 0]} {
 # re-estimates the nets that it tries: in release 1.2's second run, repair_timing read three misses
 # of the first round's extraction (-4.6 ps at FF) as met after its trials, and added nothing.
 set residual [info exists ::env(ECO_ONLY_IF_MISSED)]
-if {$residual} {
+if {$residual && $electrical == 0} {
   set misses [hold_misses]
 }
 
@@ -199,7 +195,23 @@ set hold_margin 4
 # (103 ps at SS) went onto a path that the repair's estimate left met, and the extraction after its
 # reroute read -1.8 ps (upsampler.issue_desc[5], runs/release_1_2.rst).
 set setup_margin 10
+# The first round repairs slew and capacitance with 5% to spare. Every round routes the whole block
+# again, which moves wires that no repair touched: in release 1.4's second round one net of 107 sinks
+# that its extraction read within the 320 ps limit came out at 325.8 ps at FF. A later round that
+# finds a limit broken leaves 20% to spare, and reads the hold misses after that repair, whose buffers
+# move arrivals (on that database: 26 buffers in 15 nets, runs/release_1_4.rst).
+set electrical_margin 20
 if {$residual} {
+  if {$electrical} {
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+    if {$mode eq "func"} {
+      set_case_analysis 0 [get_ports scan_en]
+    }
+    set misses [hold_misses]
+    if {$mode eq "func"} {
+      unset_case_analysis [get_ports scan_en]
+    }
+  }
   repair_timing -setup -verbose
   set residual_cells [mend_hold $misses $hold_margin $setup_margin hold_${mode}_]
 } else {
@@ -267,8 +279,9 @@ tee -variable routing [list global_route -end_incremental -congestion_report_fil
 set overflow [expr {[dict size $touched] ? [overflow $routing] : 0}]
 
 set handle [open $flow_dir/$to.rpt a]
-puts $handle [format "repair (hold margin %d ps): %d cells added, %d resized, %d removed, %d fillers removed" \
-  $hold_margin [llength $added] [llength $resized] $removed $fillers]
+puts $handle [format "repair (hold margin %d ps%s): %d cells added, %d resized, %d removed, %d fillers removed" \
+  $hold_margin [expr {$residual && $electrical ? ", slew and capacitance margin $electrical_margin%" : ""}] \
+  [llength $added] [llength $resized] $removed $fillers]
 if {$residual} {
   puts $handle "residual hold misses on the extraction: [dict size $misses]"
   foreach line $residual_cells {
