@@ -439,3 +439,13 @@ C14 come from that reading, and rows R1 and R2 from the runs.
      - The second round takes the misses from the extraction before any repair command and puts one delay cell
        in front of each endpoint, chosen by its own delay at FF and SS.
      - ``build/flow/5_3_eco_func2.rpt``; the functional check on the stage's last extraction; sign-off ``slack``
+   * - R3
+     - A whole-block route moves wires that no repair touched, and only the first round repaired slew: in release
+       1.4's release run the second round's route took 23 sinks of one 107-sink net 0.2 to 5.8 ps over the 320 ps
+       slew limit, no later round looked at slew, and sign-off failed ``electrical``.
+     - high
+     - A round after the first also runs where the extraction before it breaks a slew or capacitance limit, and
+       repairs it with 20% margin; a third functional round; the stage stops if its last extraction breaks a limit
+       in either mode (specification, Hold repair).
+     - ``build/flow/5_3_eco_func3.rpt``, ``build/flow/5_3_eco_func_electrical.rpt`` and
+       ``5_3_eco_shift_electrical.rpt``; sign-off ``electrical``

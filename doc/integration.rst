@@ -7,8 +7,8 @@ ring, clocks, resets and scan ports on the south edge. Its supply pins are on M7
 This manual gives what the chip needs to place, connect, power and time the block. Port behaviour is given in the
 interface manual, and the floorplan in the specification.
 
-Figures come from the release 1.3 run (run record *Release 1.3*, a clean clone of commit ``93074f5`` built by
-``make signoff``), whose views ``views/`` holds, unless a row names another source.
+Figures come from the release 1.4 run (run record *Release 1.4*: a clean clone built by ``make final views``, signed
+off by ``signoff run --record`` and ``--release``), whose views ``views/`` holds, unless a row names another source.
 
 Views
 -----
@@ -136,15 +136,15 @@ The enable is a buffer tree from the ``scan_en`` pin to the scan enable of every
 clock gate. Its worst delay at SS may be at most 5.5 ns: the 10 ns cycle less the latest change at 4.0 ns, and 0.5 ns
 for the setup time of the enable pins (at most 0.12 ns at SS) and the 27 ps setup uncertainty. ``make
 check-scan-enable`` times the tree at SS with ``scan_en`` released from its case analysis and fails above 5.5 ns. On
-release 1.3's final database, with its extracted parasitics (run record *Release 1.3*), it gives:
+release 1.4's final database, with its extracted parasitics (run record *Release 1.4*), it gives:
 
 ============================ ===== ================ ======================== ========================
 Enable pins                  Pins  Delay at SS      Change at 1.0 ns, after  Change at 4.0 ns, before
                                                     the cell's clock edge    the next edge
 ============================ ===== ================ ======================== ========================
-scan flops on ``clk``        7,168 128 to 2,161 ps  at least 0.84 ns         at least 4.10 ns
+scan flops on ``clk``        7,168 128 to 2,137 ps  at least 0.82 ns         at least 4.12 ns
 scan flops on ``ring_clk``   166   45 to 454 ps     at least 0.95 ns         at least 5.62 ns
-clock-gate test enables      64    510 to 1,347 ps  at least 1.28 ns         at least 4.84 ns
+clock-gate test enables      64    519 to 1,408 ps  at least 1.29 ns         at least 4.78 ns
 ============================ ===== ================ ======================== ========================
 
 Timing
@@ -175,20 +175,19 @@ cells and nets.
 Clock tree of ``clk`` at SS                      Figure
 ================================================ ==========================================================
 insertion delay, mean at the registers           285.5 ps (limit 300 ps)
-spread over the 7,168 register clock pins        244.0 to 309.9 ps
-port registers from the mean arrival             679 of 693 within 30 ps; 14 (``proto_ingest.head_data``)
-                                                 are 31.2 to 32.8 ps early and miss the 30 ps window
+spread over the 7,168 register clock pins        256.6 to 309.3 ps
+port registers from the mean arrival             all 693 within 30 ps: 264.0 to 299.4 ps
 ================================================ ==========================================================
 
 ===== ====== ============ ============
 Mode  Corner Setup (ps)   Hold (ps)
 ===== ====== ============ ============
-func  SS     +44.3        +20.4
-func  TT     +149.1       +11.3
-func  FF     +199.7       +4.3
-shift SS     +525.9       +20.4
-shift TT     +611.7       +11.3
-shift FF     +658.8       +4.3
+func  SS     +45.1        +22.6
+func  TT     +156.2       +11.3
+func  FF     +208.1       +3.3
+shift SS     +527.0       +22.6
+shift TT     +611.4       +11.3
+shift FF     +658.8       +3.3
 ===== ====== ============ ============
 
 The macros have a typical view only. Their timing arcs carry twice the cell derate (10% early and late), and every
@@ -208,11 +207,11 @@ remainder is left for the chip's grid down to those pins.
 ====== ============================ ============================
 Rail   Drop in the block            Left to the chip's grid
 ====== ============================ ============================
-worse  8.4 mV (1.20%)               1.80% (12.6 mV)
+VDD    8.37 mV (1.20%)              1.80% (12.6 mV)
+VSS    4.61 mV (0.66%)              2.34% (16.4 mV)
 ====== ============================ ============================
 
-The percentages are of the 0.7 V typical supply. The figure is sign-off's worst over the two rails; the run record
-keeps no split by rail, so the row holds for each rail as a bound.
+The percentages are of the 0.7 V typical supply.
 
 Power on the workload (8 instances over 16 tiles, functional mode, TT) is 98.2 mW, of which 76.8 mW is the macros',
 taken as 3 mW each plus their Liberty figures.
@@ -328,13 +327,37 @@ FF ``max_clock_tree_path``      214.3 / 229.1           207.0 / 221.0
 The scan chains hold one more ``ring_clk`` flop (Shift mode). The LEF keeps the same 529 pins, shapes, size and
 layers, and the file equals release 1.2's (run record *Release 1.3*, release run).
 
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.3's RTL, ports, pins and their order, outline, floorplan and supply grid, and changes the
+``clk`` tree so that every port register arrives within 30 ps of the mean: a branch that balancing leaves more than
+12 ps early gets a buffer in front of its root, and the trunk from the root to the centre is routed on M5 and M6
+(specification, Clock tree). Software and the port budgets need no change.
+
+The block is laid out anew, so every view changes. The chip's tree must be balanced to release 1.4's models. Their
+shortest ``clk`` clock-tree arcs are 8 to 18 ps longer than release 1.3's and the longest up to 2.4 ps shorter, because
+the early branches no longer arrive early (``write_timing_model`` on each release's final database, rise and fall):
+
+=============================== ======================= =======================
+Arc                             Release 1.3, ps         Release 1.4, ps
+=============================== ======================= =======================
+SS ``min_clock_tree_path``      225.0 / 238.5           239.4 / 256.3
+SS ``max_clock_tree_path``      306.7 / 320.4           304.3 / 319.5
+FF ``min_clock_tree_path``      150.7 / 159.7           158.8 / 167.4
+FF ``max_clock_tree_path``      207.0 / 221.0           205.1 / 218.8
+=============================== ======================= =======================
+
+The scan chains keep their lengths (Shift mode). The LEF keeps the same 529 pins, shapes, size and layers, and the file
+equals release 1.3's (run record *Release 1.4*).
+
 Open and estimated items
 ------------------------
 
 * The macros' timing is typical only (Timing), and their power is the 3 mW each that the limits assume, so the power
   and IR-drop figures rest on that estimate.
 * The GDS holds the macros as empty cells, because the kit has no layout for them. DRC ran its deck on 68 of the die's
-  338 windows and found 0 violations in the judged rules, with 28,626 markers in 14 rules that stock blocks also break.
+  338 windows and found 0 violations in the judged rules, with 28,735 markers in 14 rules that stock blocks also break.
   LVS (7 of 7) traced metal and vias to the cells' pins, because the kit has no device deck.
 * The timing models were compared only with the committed ones, not with flat timing of the netlist in a chip.
 * No scan chain description beyond the netlist is handed off.

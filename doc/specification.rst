@@ -385,16 +385,21 @@ from the measured gap between the flow's estimate and sign-off's extraction (run
 clock pins take an extra margin only where that gap was measured at them. Hold buffers are chosen for their delay per
 area. Scan chains stay ordered by clock leaf, so that a hop between two flops crosses a leaf only where the chain must.
 
-The post-route stage runs two rounds in each mode, functional mode first. The first round repairs slew, setup and hold
-(4 ps of hold margin) on the flow's extraction, routes again only the nets whose pins changed or moved, and extracts
-again. The second round runs only where that extraction still misses at SS or FF: it takes the misses as the
-extraction reads them and puts one cell in front of each endpoint, beside it, the smallest of BUFx2 and HB1xp67 to
-HB4xp67 whose delay at FF covers the miss and the 4 ps margin and whose delay at SS leaves 10 ps of setup slack; then it
-routes and extracts as the first round does. The timing repair command is not used there, because the nets that it
-tries are estimated again, and on release 1.2's release run it read the first round's misses as met and added nothing.
-A hold buffer of the first round goes only where the path keeps 10 ps of setup slack, because a delay cell that adds
-about 100 ps at SS can take a path with no more slack than that below zero once its net is routed (run record *Release
-1.2*, first run).
+The post-route stage runs three rounds in functional mode, then two in shift mode. The first round repairs slew and
+capacitance (5% margin), setup and hold (4 ps of hold margin) on the flow's extraction, routes the whole block again
+from its global routes, with the trunk's guides drawn anew, and extracts again; the router's incremental route left
+spacing markers on this block that it did not clear (run record *Release 1.3*). Each later round runs only where the
+extraction before it misses timing at SS or FF or breaks a slew or capacitance limit. A broken limit is repaired with
+20% margin, because a whole-block route moves wires that no repair touched: in release 1.4's second round one net that
+met the 320 ps slew limit came out 5.8 ps over it (run record *Release 1.4*). Then the round takes the hold misses as
+the extraction reads them, after that repair where there was one, and puts one cell in front of each endpoint, beside it, the smallest of BUFx2 and HB1xp67 to
+HB4xp67 whose delay at FF covers the miss and the 4 ps margin and whose delay at SS leaves 10 ps of setup slack; then
+it routes and extracts as the first round does. The timing repair command is not used for hold there, because the
+nets that it tries are estimated again, and on release 1.2's release run it read the first round's misses as met and
+added nothing. A hold buffer of the first round goes only where the path keeps 10 ps of setup slack, because a delay
+cell that adds about 100 ps at SS can take a path with no more slack than that below zero once its net is routed (run
+record *Release 1.2*, first run). The stage stops with an error if the last extraction misses functional timing or
+breaks a slew or capacitance limit in either mode.
 
 Release 1.1: minimum score
 --------------------------

@@ -3,8 +3,9 @@ Release 1.4: port registers within the window
 
 Release 1.4 is to be release 1.3's RTL (``8175171``), outline, pins, floorplan, supply grid and flow with changes to
 the ``clk`` tree, made because 14 of release 1.3's 693 port registers arrived 31.2 to 32.8 ps before the mean ``clk``
-arrival against the plan's 30 ps (``make check-clock``, run record *Release 1.3*). This record gives its runs so far;
-release 1.4 is not built (Where main stands, below).
+arrival against the plan's 30 ps (``make check-clock``, run record *Release 1.3*). This record gives its runs. The
+release run of ``0bf24f9``, whose post-route stage was continued with ``7894ce4``, is signed off (Sign-off of release
+1.4, below).
 
 Cause
 -----
@@ -123,8 +124,8 @@ pass moved them from just under the limit to 325.8 ps at worst. The post-route s
 only in its first round, and does not stop on them. Shift mode was met, so the shift rounds did nothing. The final
 stage and the views followed (``make final views`` ended at 18:40 UTC).
 
-Sign-off and project checks
----------------------------
+First sign-off and project checks
+---------------------------------
 
 ``signoff run signoff/tisza_mae.toml`` in the clone (18:41 UTC, own ``--out``, views not committed) gave SIGNOFF FAIL:
 28 checks passed, ``electrical`` and ``rebuilt`` failed. ``electrical``: slew over 320 ps on 2 pins at SS (320.2 ps)
@@ -169,24 +170,100 @@ A second clone at the same time tried the layer range M5 to M7 in every routing 
 detailed route reached 14,263 and 1,912 violations in two iterations and was stopped, because the two routes together
 held 44.7 GB of the machine's 47 GB.
 
+Slew after the last route
+-------------------------
+
+``7894ce4`` changes the post-route stage (specification, Hold repair; design review, R3). A round after the first now
+also runs where the extraction before it breaks a slew or capacitance limit, repairs the broken limits with
+``repair_design`` at 20% margin, and then reads the hold misses. A third functional round follows the second, and the
+stage ends with ``flow/electrical_check.tcl`` in both modes on its last extraction, which stops the stage on any
+broken limit. On the first final database above (23 pins over the limit) the check reported 23 and failed. A probe of
+``repair_design`` on that database at 4 threads (not committed) found 5 nets over a 10% margin (6 buffers) and 15 over a
+20% margin (26 buffers). The first two rounds run as before where no limit is broken, and both had read none.
+
+The release clone was pulled to ``7894ce4`` with no make running, and the new rounds were run by hand with make's own
+recipe lines from the third round on (``make -f Makefile -f`` a file that holds those lines, kept outside the
+repository), on the first and second rounds' databases of ``0bf24f9``; the same lines then wrote the stage's stamp,
+which ``make final views`` accepted. The stopped restart of the stage described above had overwritten the first
+round's report, log and time file (not its database), so its report and time lines were restored from the stage's
+combined report of ``0bf24f9``, and its log is lost.
+
+- Third functional round (from 20:05 UTC): 23 violations read, ``repair_design`` found 15 slew violations and inserted
+  25 buffers in 15 nets, no hold miss after it, whole-block route 2,373 s at 12 threads (0 violations, 25.8 GB); setup
+  +47.0 ps at SS, hold +17.8 ps at SS and +3.1 ps at FF, 0 slew and capacitance violations.
+- Shift rounds: shift mode met at both corners with no broken limit, so neither ran (44 s and 45 s).
+- Checks on the last extraction: functional timing met; 0 broken limits in functional and in shift mode.
+- ``make final views``: final stage 199 s, GDS 12 s, views, ended at 20:58 UTC. The LEF abstract equals release 1.3's.
+
+Sign-off of release 1.4
+-----------------------
+
+The timing models were committed (``edfb72b``) and pulled into the clone. ``signoff run signoff/tisza_mae.toml
+--record`` there (own ``--out``, 21:00 UTC) gave SIGNOFF PASS with 29 checks passed (frozen, antenna, levels, faults
+and record not applicable) and wrote ``runs/signoff.csv`` (``48eca2a``, where ``clock_port_registers`` also left
+``signoff/pending``). ``signoff run --release`` at ``48eca2a`` in the same clone: SIGNOFF PASS, 30 checks (``record`` 17 of 17). ``make
+signoff-checks`` ran beside the first on the same database.
+
+================================ =========================== ===========================
+Figure (sign-off unless named)   Release 1.3                 Release 1.4
+================================ =========================== ===========================
+``clock_power_mw``               4.423                       4.420 (goal at most 5.42)
+``power_mw``                     98.227                      98.225 (goal below 100.5)
+sequential, combinational, mW    8.221, 8.745                8.219, 8.748
+macros, leakage, mW              76.838, 1.349               76.837, 1.349
+``cell_area_um2``                7,523.0                     7,526.5 (goal below 7,758.6)
+synthesized, placed cells        54,432, 56,724              54,432, 56,765
+wire length                      425,627 um                  427,169 um
+setup, func, SS / TT / FF        +44.3 / +149.1 / +199.7 ps  +45.1 / +156.2 / +208.1 ps
+setup, shift, SS / TT / FF       +525.9 / +611.7 / +658.8    +527.0 / +611.4 / +658.8 ps
+hold, both modes, SS / TT / FF   +20.4 / +11.3 / +4.3 ps     +22.6 / +11.3 / +3.3 ps
+worst slew, SS                   not recorded                265.1 ps (limit 320 ps)
+mean ``clk`` arrival, SS / FF    285.5 / 186.5 ps            285.5 / 186.5 ps
+register clock pins at SS        244.0 to 309.9 ps           256.6 to 309.3 ps (check-clock-insertion)
+port registers (check-clock)     252.7 to 301.9 ps; 14 of    264.0 to 299.4 ps, within 256 to 316 ps: pass;
+                                 693 early: fails            sign-off's port skew 21.5 ps (at most 44.5 ps)
+hold cells                       1,111 (94 D, 939 logic,     1,128 (103 D, 965 logic, 60 SI, 0 macro)
+                                 77 SI, 1 macro)
+clock-tree cells (``clk``)       826 (135.7 um2), 64 gates   830 (135.7 um2), 64 gates, none that drives nothing
+``scan_en`` tree at SS           128 to 2,161 ps             128 to 2,137 ps to 7,334 scan flops, 519 to 1,408 ps
+                                                             to 64 clock gates (budget 5.5 ns)
+utilization (check-floorplan)    52.94%                      52.95% (16,765 of 31,659 um2): fails 54% within one
+                                                             point
+IR drop, VDD / VSS               8.4 mV at worst             8.37 / 4.61 mV (1.20% / 0.66%)
+DRC, LVS                         0 judged; 7 of 7            0 in the judged rules (28,735 markers in 14 rules
+                                                             that are not judged); 7 of 7
+================================ =========================== ===========================
+
+``make signoff-checks``: ``check-floorplan`` fails on utilization as in release 1.3; ``check-slices``, ``check-lef``,
+``check-reset-x``, ``check-scan-shift`` (16 chains: 13 of 478 and 2 of 477 flops on ``clk``, 166 on ``ring_clk``),
+``check-vt`` (0% SLVT), ``check-clock``, ``check-clock-loads``, ``check-clock-insertion``, ``check-scan-enable``,
+``report-clock-tree``, ``report-hold-cells`` (1,128 within 1,198) and ``report-clock-power`` pass. The clock group is
+4.4203 mW, equal to sign-off's: tree buffers 1.729 mW (783 cells, 730 of them BUFx6f and 4 the staged BUFx2), gates
+0.060 (64), wires 0.827, tree and gate inputs 0.410, register pins 1.188 and macro pins 0.207.
+
+``make report-hold-causes`` on the same database: of the 1,128 hold cells' need of 27.9 ns (251 sampled), the repair
+margin is 91%, clock OCV 38%, leaf skew 12% and data OCV 10%, with the intrinsic part at -51% (release 1.3: 80%, 32%,
+21%, 9% and -43% of 32.0 ns).
+
+The timing models' ``clk`` arcs (``write_timing_model`` on the final database, rise / fall) are in the integration
+manual, Release 1.4: the shortest ones are 8 to 18 ps longer than release 1.3's and the longest up to 2.4 ps shorter,
+because the staged branches no longer arrive early. The layout picture is ``runs/release_1_4.png``.
+
 Where main stands
 -----------------
 
-Main's flow is ``0bf24f9``'s: the branch stage and the trunk's guides; the top nets' rule and the layer ranges are
-taken out. Its release run meets both clock-tree targets on the final database, but fails sign-off's ``electrical``
-check, so release 1.4 is not signed off and its views are not committed; main's views, figures and sign-off are
-release 1.3's (``93074f5``). The run's layout picture is ``runs/release_1_4.png``.
+Main is release 1.4: the branch stage, the trunk's guides and the post-route stage of ``7894ce4``; its views and
+figures are this run's. The release was not built at one go from one commit: its stages up to the clock tree ran at
+``b5f5f6b`` (the same inputs as ``0bf24f9``, which make's content stamps accepted), its routing and the first two
+post-route rounds at ``0bf24f9``, and the rest at ``7894ce4``, whose changes leave the earlier stages and those two
+rounds as they ran. A clean clone of ``48eca2a`` or later should build the same stages from one commit by ``make
+signoff``; that was not run.
 
 Open
 ----
 
-- The slew of ``net2790``: its 107 sinks on one BUFx10 stood just under 320 ps after the first post-route round and
-  0.2 to 5.8 ps over it after the second round's whole-block route. The post-route stage repairs slew only in its
-  first round (with 5% margin) and counts but does not stop on electrical misses after a round. In a probe on the
-  final database with its extraction (not committed, nothing routed), ``repair_design`` with 5% margin found 2 slew
-  violations at SS, inserted 2 buffers in 2 nets and left no pin over the limit at SS or FF. Next: repair slew with
-  margin in the round that routes last, or stop the stage on a miss, and run the post-route stage again from this
-  run's routed database (``5_2_route``), whose stamps will accept it.
+- Utilization 52.95% against 54% within one point (``signoff/pending``), as in release 1.3.
 - Why the global router leaves its clock layer range on the trunk and on short pieces of six other clock nets.
-- Release 1.3's items stay open: utilization 52.94% against 54% within one point, and the router's incremental-route
-  markers (run record *Release 1.3*).
+- The router's incremental-route markers, which make every post-route round route the whole block again (run record
+  *Release 1.3*); each round then moves wires that no repair touched, which the 20% margin of the later rounds and the
+  stage's closing check now cover.

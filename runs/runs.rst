@@ -44,6 +44,8 @@ release_1_4    0bf24f9  global route   +10.9    0        +4.1 (FF)   0         n
 release_1_4    0bf24f9  detailed route +45.2    0        -10.9 (FF)  0         0            7,620
 release_1_4    0bf24f9  post-route     +49.9    0        +2.5 (FF)   0         0            7,624
 release_1_4    0bf24f9  sign-off       +42.6    0        +2.6 (FF)   0         0            7,524
+release_1_4    7894ce4  post-route     +47.0    0        +3.1 (FF)   0         0            7,627
+release_1_4    7894ce4  sign-off       +45.1    0        +3.3 (FF)   0         0            7,527
 ============== ======== ============== ======== ======== =========== ========= ============ ======================
 
 ``bench_mutants`` records the bench and mutants runs on the RTL.
@@ -78,4 +80,5 @@ routes stopped converging at 90 and 151 violations (the flow's cell area through
 is the layer range M5 to M7 with the trunk's guides (``c80d4f7``, not on main), stopped in its detailed route for the
 machine's memory. ``release_1_4`` is the release run, a clean clone of ``0bf24f9`` with the trunk's guides: its detailed route, its
 post-route stage after the second round, and sign-off's figures on its final database, where sign-off failed
-``electrical`` on 23 slew pins and ``rebuilt`` (views not committed).
+``electrical`` on 23 slew pins and ``rebuilt`` (views not committed); then the same run's post-route stage continued
+from its third round at ``7894ce4``, and sign-off's figures on that final database (SIGNOFF PASS, release 1.4).

@@ -7,33 +7,24 @@ box meets it, the engine forms 100 logits as 32-term dot products, maps them thr
 bilinearly by four, crops to the box, thresholds, and arbitrates every pixel against the stored label. The block is
 hardened flat as `tisza_mae` on ASAP7 at 1.125 GHz (889 ps) at SS, with ten SRAM macros.
 
-![routed layout](runs/release_1_3.png)
+![routed layout](runs/release_1_4.png)
 
 ## Targets and results
 
-Main is release 1.3: release 1.2's function, flow and floorplan with three repairs of the RTL (the 16-lane pass rate,
-`PENDING` through a core reset and `STATUS` around a ring reset), a bound on `scan_en` for the chip's test controller,
-and the rules that the interface manual now states for the crossings and clocks. The figures below are release 1.3's,
-from its release run (`runs/release_1_3.rst`): a clean clone of `8175171` with an empty build folder and an empty HOME,
-built by `make final views`, with the post-route stage's fixes `ecb1221` and `fa69acb` pulled in when its first round
-could not route clean and its shift rounds would have added a whole-block route for met slack. `signoff run --record` in the same clone at `91409e2` (the views committed) gave SIGNOFF PASS
-with 29 checks and wrote the record of figures (`862b222`), and `signoff run --release` at `862b222` gave SIGNOFF PASS,
-30 checks (`record` 17 of 17). The project's checks (`make signoff-checks`) pass but for `check-floorplan`
-(utilization) and `check-clock` (14 port registers outside the 30 ps window), both listed in `signoff/pending`, so
-release 1.3 is signed off by the command but misses two of the project's own targets. `make signoff` at `93074f5` in
-the same clone rebuilt nothing and gave SIGNOFF PASS, 30 checks, with the same two project checks failing (make's exit
-status 2).
-`runs/` has the records of the runs and `runs/runs.rst` their table.
-
-Release 1.4 is in progress on main and not signed off. Its clock-tree stage puts a buffer in front of the root of each
-branch that balancing leaves more than 12 ps early (`b5f5f6b`), and its detailed-route and post-route stages draw the
-trunk's guides on M5 and M6 (`7306cfc`, `0bf24f9`), since the global router had put the trunk's horizontal leg on M4.
-Its release run (a clean clone of `0bf24f9`, `runs/release_1_4.rst`) meets both clock-tree targets on its final
-database: mean `clk` insertion 285.8 ps at SS and every port register within 30 ps of it (`make check-clock`, the 693
-port registers from 264.4 to 299.9 ps against 256 to 316 ps). But its post-route stage's second whole-block route left
-23 pins of one net 0.2 to 5.8 ps over the 320 ps slew limit, so sign-off fails `electrical` (28 checks pass; `rebuilt`
-fails too, because its views were not committed). Every figure here, `views/` and `runs/signoff.csv` are release 1.3's,
-which main's flow no longer rebuilds exactly: release 1.3 rebuilds at `93074f5`.
+Main is release 1.4: release 1.3's RTL, outline, pins, floorplan and supply grid, with a `clk` tree that keeps every
+port register within 30 ps of the mean arrival, and a post-route stage that repairs what its own routes break. The
+clock-tree stage puts a buffer in front of the root of each branch that balancing leaves more than 12 ps early
+(`b5f5f6b`); the detailed-route and post-route stages draw the trunk's guides on M5 and M6 (`7306cfc`, `0bf24f9`),
+since the global router had put the trunk on M4; and a post-route round after the first also repairs a slew or
+capacitance limit that the route before it broke, with 20% margin, in a third functional round if needed, and the
+stage stops on a broken limit (`7894ce4`). The figures below are release 1.4's, from its release run
+(`runs/release_1_4.rst`): a clean clone of `0bf24f9` with an empty build folder and an empty HOME, built by `make final
+views`, whose post-route stage was continued from its third round at `7894ce4` after its second round's route had
+left one net over the slew limit. `signoff run --record` in the same clone at `edfb72b` (the views committed) gave
+SIGNOFF PASS with 29 checks and wrote the record of figures (`48eca2a`), and `signoff run --release` at `48eca2a` gave
+SIGNOFF PASS, 30 checks (`record` 17 of 17). The project's checks (`make signoff-checks`) pass but for `check-floorplan` (utilization, listed in
+`signoff/pending`). The release was built in steps over three commits, not at one go (`runs/release_1_4.rst`, Where
+main stands). `runs/` has the records of the runs and `runs/runs.rst` their table.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -42,37 +33,38 @@ which main's flow no longer rebuilds exactly: release 1.3 rebuilds at `93074f5`.
 | logit latency | at most 13 cycles | 12 (assertion in every run) | bench |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, in CI |
 | mutants | 85% caught, 70% in control | 29 of 30, 18 of 20 | sign-off `mutants`, in CI |
-| size | about 50,000 cells | 54,432 synthesized, 56,724 placed after routing | sign-off `size` |
-| setup, 889 ps clock | met at every corner, 5% OCV, 27 ps uncertainty | func +44.3 ps SS, +149.1 ps TT, +199.7 ps FF; shift +525.9 ps SS | sign-off `slack` |
-| hold | met at every corner | +20.4 ps SS, +11.3 ps TT, +4.3 ps FF, in both modes | sign-off `slack` |
-| utilization | 54% within one point | 52.94% (7,523 um2 of cells, taps and 9,138 um2 of macros: 16,761 of 31,659 um2): missed, listed in `signoff/pending` | `make check-floorplan` on the final database |
+| size | about 50,000 cells | 54,432 synthesized, 56,765 placed after routing | sign-off `size` |
+| setup, 889 ps clock | met at every corner, 5% OCV, 27 ps uncertainty | func +45.1 ps SS, +156.2 ps TT, +208.1 ps FF; shift +527.0 ps SS | sign-off `slack` |
+| hold | met at every corner | +22.6 ps SS, +11.3 ps TT, +3.3 ps FF, in both modes | sign-off `slack` |
+| utilization | 54% within one point | 52.95% (7,627 um2 of cells and taps and 9,138 um2 of macros: 16,765 of 31,659 um2): missed, listed in `signoff/pending` | `make check-floorplan` on the final database |
 | outline | frozen at RTL freeze | die 258.12 by 129.06 um (33,313 um2), core 253.80 by 124.74 um | sign-off `goals`, `make check-floorplan` |
 | routing | no violations, M2 to M7 | 0 router violations, no open or short, overflow 0 | sign-off `routing` |
 | DRC, LVS | clean | DRC 0 violations in the judged rules; LVS 7 of 7 | sign-off `drc`, `lvs` |
-| static IR drop | at most 3% a rail | 8.4 mV (1.20%) at worst | sign-off `ir` |
+| static IR drop | at most 3% a rail | 8.37 mV (1.20%) on VDD, 4.61 mV (0.66%) on VSS | sign-off `ir` |
 | power | reported | 98.2 mW on the workload, 76.8 mW of it macros, 4.42 mW clock | sign-off `power` |
-| clock tree | port registers within 30 ps of the mean arrival | 693 port registers from 252.7 to 301.9 ps about a mean of 285.5 ps at SS: 14 are 31.2 to 32.8 ps early, missed, listed in `signoff/pending` (sign-off's own bound of 44.5 ps passes) | sign-off `clocks`, `make check-clock` |
+| clock tree | port registers within 30 ps of the mean arrival | 693 port registers from 264.0 to 299.4 ps about a mean of 285.5 ps at SS, all within 30 ps (sign-off's port skew 21.5 ps against its bound of 44.5 ps) | sign-off `clocks`, `make check-clock` |
 | SLVT share | at most 35% | 0% | `make check-vt` |
 | byte slices | every slice register in its band | 0 of 1,808 outside | `make check-slices` |
-| scan | 16 chains, 15 on `clk` | 16 chains, shift passes through all on the final netlist; `scan_en` reaches every enable within 2,161 ps at SS, against 5.5 ns | `make check-scan-shift`, `make check-scan-enable` |
+| scan | 16 chains, 15 on `clk` | 16 chains, shift passes through all on the final netlist; `scan_en` reaches every enable within 2,137 ps at SS, against 5.5 ns | `make check-scan-shift`, `make check-scan-enable` |
 | reset, four-state | no control output unknown | pass | `make check-reset-x` |
-| hand-off LEF | pins in order on north and south, supplies on M7, M8 and M9 free | pass; the file equals release 1.2's | `make check-lef` |
+| hand-off LEF | pins in order on north and south, supplies on M7, M8 and M9 free | pass; the file equals releases 1.2's and 1.3's | `make check-lef` |
 | equivalence and RTL proof | proved | equiv 6 of 6, rtl 6 of 6, gate simulation 24 of 24 | sign-off `equiv`, `rtl`, `gatesim` |
 
-Release 1.2's own targets, against release 1.1 (`8f8824d`, signed off), and where release 1.3 stands on them:
+Release 1.2's own targets, against release 1.1 (`8f8824d`, signed off), and where releases 1.3 and 1.4 stand on them
+(release 1.4's own target is the port-register row):
 
-| Target | Release 1.1 | Release 1.2 | Release 1.3 | Goal | Run |
-|---|---|---|---|---|---|
-| clock power | 6.780 mW | 4.456 mW (65.7%) | 4.423 mW | at most 80%, 5.42 mW | sign-off `goals` (`clock_power_mw`) |
-| power | 100.525 mW | 98.262 mW | 98.227 mW | below 100.5 mW | sign-off `goals` (`power_mw`) |
-| cell area | 7,758.7 um2 | 7,533.6 um2 | 7,523.0 um2 | below 7,758.6 um2 | sign-off `goals` (`cell_area_um2`) |
-| hold cells | 2,396 | 1,106 | 1,111 | at most 1,198 | `make report-hold-cells` |
-| `clk` tree cells that drive nothing | 542 | 0 (827 cells, 71 clock gates) | 0 (826 cells, 64 clock gates) | none | `make check-clock-loads` |
-| mean `clk` insertion at SS | 354.0 ps | 294.6 ps, LVT only | 285.5 ps, LVT only | at most 300 ps | `make check-clock-insertion` |
-| port registers | within 30 ps | within 30 ps | 14 of 693 at 31.2 to 32.8 ps | within 30 ps | `make check-clock`: missed |
-| setup, func, SS / TT / FF | +5.8 / +104.0 / +155.4 ps | +25.9 / +141.2 / +188.8 ps | +44.3 / +149.1 / +199.7 ps | no worse | sign-off `slack` |
-| hold, SS / TT / FF | +24.0 / +14.1 / +7.0 ps | +18.6 / +10.2 / +4.1 ps | +20.4 / +11.3 / +4.3 ps | met | sign-off `slack` |
-| utilization | 53.7% | 52.98% | 52.94% | 54% within one point | `make check-floorplan`: missed |
+| Target | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Goal | Run |
+|---|---|---|---|---|---|---|
+| clock power | 6.780 mW | 4.456 mW (65.7%) | 4.423 mW | 4.420 mW | at most 80%, 5.42 mW | sign-off `goals` (`clock_power_mw`) |
+| power | 100.525 mW | 98.262 mW | 98.227 mW | 98.225 mW | below 100.5 mW | sign-off `goals` (`power_mw`) |
+| cell area | 7,758.7 um2 | 7,533.6 um2 | 7,523.0 um2 | 7,526.5 um2 | below 7,758.6 um2 | sign-off `goals` (`cell_area_um2`) |
+| hold cells | 2,396 | 1,106 | 1,111 | 1,128 | at most 1,198 | `make report-hold-cells` |
+| `clk` tree cells that drive nothing | 542 | 0 (827 cells, 71 clock gates) | 0 (826 cells, 64 clock gates) | 0 (830 cells, 64 clock gates) | none | `make check-clock-loads` |
+| mean `clk` insertion at SS | 354.0 ps | 294.6 ps, LVT only | 285.5 ps, LVT only | 285.5 ps, LVT only | at most 300 ps | `make check-clock-insertion` |
+| port registers | within 30 ps | within 30 ps | 14 of 693 at 31.2 to 32.8 ps | within 30 ps (264.0 to 299.4 ps) | within 30 ps | `make check-clock` |
+| setup, func, SS / TT / FF | +5.8 / +104.0 / +155.4 ps | +25.9 / +141.2 / +188.8 ps | +44.3 / +149.1 / +199.7 ps | +45.1 / +156.2 / +208.1 ps | no worse | sign-off `slack` |
+| hold, SS / TT / FF | +24.0 / +14.1 / +7.0 ps | +18.6 / +10.2 / +4.1 ps | +20.4 / +11.3 / +4.3 ps | +22.6 / +11.3 / +3.3 ps | met | sign-off `slack` |
+| utilization | 53.7% | 52.98% | 52.94% | 52.95% | 54% within one point | `make check-floorplan`: missed |
 
 Release 1.3's own targets, against release 1.2:
 
@@ -83,13 +75,14 @@ Release 1.3's own targets, against release 1.2:
 | `STATUS` around a ring reset | `FRAMES` and `BUSY` 0 at R3, and at E1 and E2 after a late frame | the core's values on every answered read, 24 resets | bench `status_resets` |
 | `scan_en` | no timing in any mode | stable one shift cycle before a capture edge and after it; tree 2,161 ps at SS | `make check-scan-enable` |
 
-The worst paths by mode and corner and the run's notes are in `runs/release_1_3.rst`; earlier releases' are in
-`runs/release_1_0.rst`, `runs/release_1_1.rst` and `runs/release_1_2.rst`.
+The run's notes are in `runs/release_1_4.rst`; earlier releases' are in `runs/release_1_0.rst` to
+`runs/release_1_3.rst`.
 
 ## Releases
 
 | Release | Commit | Signed off | Open |
 |---|---|---|---|
+| 1.4 | `48eca2a` (flow `7894ce4`, views `edfb72b`, record `48eca2a`) | SIGNOFF PASS, 29 checks, in `signoff run --record` in the release run's clean clone (`runs/release_1_4.rst`), and 30 checks in `signoff run --release` at `48eca2a`; every project check passes but `check-floorplan` | `signoff/pending`: utilization 52.95% against 54% within one point; the items under Known weaknesses below |
 | 1.3 | `862b222` (RTL `8175171`, post-route stage `fa69acb`, views `91409e2`, record `862b222`) | SIGNOFF PASS, 29 checks, in `signoff run --record` in the release run's clean clone (`runs/release_1_3.rst`), and 30 checks in `signoff run --release` at `862b222`; every project check passes but `check-floorplan` and `check-clock` | `signoff/pending`: utilization 52.94% against 54% within one point, 14 port registers 31.2 to 32.8 ps from the mean `clk` arrival against 30 ps; the items under Known weaknesses below |
 | 1.2 | `8310eb5` (flow `b1b2e8e`, views `427a2b0`, record `7cc5210`) | SIGNOFF PASS, 29 checks, in a full `signoff run --record` in the release run's clean clone (`runs/release_1_2.rst`); every project check passes but `check-floorplan` (utilization); `make signoff` and `signoff run --release` at `8310eb5` in the same clone: SIGNOFF PASS, 30 checks | utilization 52.98% against 54% within one point; the three faults that release 1.3 repairs |
 | 1.0 | `05c2b79` | yes: `make signoff` and `signoff run --release` give SIGNOFF PASS, and every project check passes; rebuilt from a clean clone of `c5ec114` on 2026-12-24 with the same figures (`runs/release_1_1.rst`) | nothing in `signoff/pending`; the items under Known weaknesses below |
@@ -117,9 +110,13 @@ against the lock of its time. Release 1.1's ECO scripts, patch and configuration
 build and CI do not read; they run at `8f8824d`.
 
 From release 1.2 on, main's RTL, model, bench and `design.json` are those of release 1.1 (the patch applied), and the
-1.1 targets have left main's Makefile. Release 1.2 is rebuilt at `8310eb5`. Release 1.3 is rebuilt from a clean clone of
-`93074f5` by `make signoff` (about 2 h at 8 threads: detailed routing 54 min and the post-route stage's whole-block route
-53 min) and `signoff run signoff/tisza_mae.toml --release`; `views/` holds its LEF abstract and timing models.
+1.1 targets have left main's Makefile. Release 1.2 is rebuilt at `8310eb5`, and release 1.3 from a clean clone of
+`93074f5` by `make signoff` (about 2 h at 8 threads) and `signoff run signoff/tisza_mae.toml --release`. Release 1.4 is
+built from a clean clone of `48eca2a` or later by `make signoff` and `signoff run signoff/tisza_mae.toml --release`
+(about 3.5 h at 8 threads: detailed routing 66 min and up to three whole-block routes of 40 to 55 min in the post-route
+stage); its release run went through those stages in steps over three commits, whose later changes leave the earlier
+stages as they ran (`runs/release_1_4.rst`), and no run at one go from one commit was made. `views/`
+holds release 1.4's LEF abstract and timing models.
 
 ## Status
 
@@ -145,24 +142,18 @@ Release 1.3: the three repairs of the RTL with a bench test each that fails on r
 the integration manual's rule for `scan_en` around a capture, the interface manual's rules for the crossings, clocks,
 first window, instance rate and `FRAME_TILES` changes, and the release run with its views and record.
 
-Release 1.4, open: the cause of the port-register miss found (one branch left 26.1 ps early), the clock-tree stage's
-branch stage that mends it (`b5f5f6b`) and the trunk's own guides that keep it off M4 (`7306cfc`, `0bf24f9`;
-specification, Clock tree). The release run's final database meets the 30 ps window and the 300 ps insertion, and
-every project check passes on it but `check-floorplan` (utilization; `report-clock-power` ran again with the sign-off
-run's activity, which was not in its default folder); sign-off fails `electrical` on the slew of
-`net2790` (107 sinks on one BUFx10), which the post-route stage's second whole-block route pushed over the limit and
-which that round does not repair. So release 1.4 has no signed-off views (`runs/release_1_4.rst`, Open).
+Release 1.4: the cause of release 1.3's port-register miss found (one branch left 26.1 ps early), the clock-tree
+stage's branch stage that mends it (`b5f5f6b`), the trunk's own guides that keep it off M4 (`7306cfc`, `0bf24f9`;
+specification, Clock tree), the post-route stage's repair of limits that its own routes break and its closing check
+(`7894ce4`; specification, Hold repair; design review, R3), and the release run with its views and record
+(`runs/release_1_4.rst`): every port register within 30 ps of the mean `clk` arrival, mean insertion 285.5 ps, signed
+off.
 
-Open for release 1.3, both in `signoff/pending`: utilization 52.94% against 54% within one point, because the outline
-is fixed at RTL freeze and release 1.2 took 225 um2 of cells out, as its cell-area target asked; and 14 of 693 port
-registers (`proto_ingest.head_data`) that arrive 31.2 to 32.8 ps before the mean `clk` arrival of 285.5 ps at SS,
-against 30 ps (`make check-clock`). They hang from one branch (`clock_ungated_0`, 54 registers) that the clock-tree
-stage left 26.1 ps before the register mean at the best of its root's sizes; the window was already missed at the
-clock-tree stage's estimate (30.6 ps) and on the routed database. Release 1.4's branch stage mends that at the
-estimate (20.3 ps), and with the trunk's guides its release run keeps every port register within the window on the
-final database, but that run is not signed off (above). The clock-gating check at the clones
-of `upsampler.lanes_gate` (review row C6) has no margin of its own; in the release run it is within the block's worst
-setup slack, +44.3 ps at SS.
+Open, in `signoff/pending`: utilization 52.95% against 54% within one point, because the outline is fixed at RTL freeze
+and release 1.2 took 225 um2 of cells out, as its cell-area target asked. The clock-gating check at the clones of
+`upsampler.lanes_gate` (review row C6) has no margin of its own; in the release run it is within the block's worst
+setup slack, +45.1 ps at SS. Why the global router leaves its clock layer range on the trunk, and on short pieces of
+six other clock nets, was not found; the trunk's guides work round it.
 
 Known weaknesses, not failing any check (those of the ECO concern release 1.1 at `8f8824d`):
 
@@ -177,7 +168,9 @@ Known weaknesses, not failing any check (those of the ECO concern release 1.1 at
 - A post-route round that changes the netlist routes the whole block again (2,987 s at 12 threads for 14 hold cells in
   release 1.3's release run), because the router's incremental route on this block left 199 spacing markers between
   clock wires and the rails that it did not clear (`runs/release_1_3.rst`); the cause inside the router was not found.
-  The full route changes every net's parasitics, so a round's margin must cover the route's own noise.
+  The full route changes every net's parasitics, so a round's margin must cover the route's own noise: in release
+  1.4's run the second round's route took one net 5.8 ps over the slew limit, which the third round then repaired
+  (`runs/release_1_4.rst`).
 - The new report and check scripts repeat a few lines of library loading and database checks from the older ones
   (`scripts/check_clock_tree.tcl`, `scripts/check_clock.tcl` and `scripts/check_scan_enable.tcl`,
   `scripts/report_clock_tree.tcl` and `flow/views.tcl`).
@@ -192,11 +185,11 @@ Known weaknesses, not failing any check (those of the ECO concern release 1.1 at
   spread over the die would check the whole die (268 s and 34 GB at 8 threads). In the held-wire route the block's
   bounding box grows to x = 0, which widens the LEF abstract's obstructions by 0.325 um at the west edge; the cause
   was not found.
-- Hold repair adds 1,111 cells: 939 in front of logic gates, 94 at a flop's D, 77 at a scan input and 1 at a macro. On
-  a sample of 250 of them, the repair margin is the largest part of the 32.0 ns need (80%), ahead of clock OCV (32%),
-  leaf skew (21%) and data OCV (9%), with the intrinsic part at -43% (`make report-hold-causes` on release 1.3's final
-  database, `runs/release_1_3.rst`).
-- Hold at FF is +4.3 ps in both modes, the least margin at any corner (sign-off `slack`, `runs/release_1_3.rst`).
+- Hold repair adds 1,128 cells: 965 in front of logic gates, 103 at a flop's D and 60 at a scan input. On a sample of
+  251 of them, the repair margin is the largest part of the 27.9 ns need (91%), ahead of clock OCV (38%), leaf skew
+  (12%) and data OCV (10%), with the intrinsic part at -51% (`make report-hold-causes` on release 1.4's final
+  database, `runs/release_1_4.rst`).
+- Hold at FF is +3.3 ps in both modes, the least margin at any corner (sign-off `slack`, `runs/release_1_4.rst`).
 - A tile that no box meets can pause the label writes of the next tile with passes by up to 128 cycles at full rate,
   because that tile's window starts to load only after the last pass before has read its own window (76 cycles at 32
   lanes) and its first pass then follows the drain. The label port idles for at most 8 of those cycles (design review
@@ -227,7 +220,7 @@ Known weaknesses, not failing any check (those of the ECO concern release 1.1 at
 | `flow/` | the Tcl flow, a file a stage, driven by the `Makefile` |
 | `scripts/` | the flow's helpers and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the list of open items (`pending`) |
-| `views/` | the committed hand-off views written by `make views`: LEF abstract and SS and FF timing models (release 1.3's) |
+| `views/` | the committed hand-off views written by `make views`: LEF abstract and SS and FF timing models (release 1.4's) |
 | `tests/` | model self-test, unit benches, test cases and check inputs |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `eco/` | release 1.1's ECO scripts, patch and sign-off configuration, which run at `8f8824d`; main's build and CI do not read them |
