@@ -179,6 +179,13 @@ $(CASES)/clock_power_truncated_activity.tcl: $(CLOCK_POWER_ACTIVITY) tests/cases
 	mkdir -p $(@D)
 	CASE_IN=$< CASE_OUT=$@ $(OPENROAD) tests/cases/clock_power_truncated_activity.tcl > $(@D)/clock_power_truncated_activity.log
 
+# the post-route stage's closing check of slew and capacitance, on the final database with one net's driver weakened
+# and the final extraction beside it
+$(CASES)/electrical_weak_driver.odb: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef tests/cases/electrical_weak_driver.tcl
+	mkdir -p $(@D)
+	CASE_IN=$< CASE_OUT=$@ $(OPENROAD) tests/cases/electrical_weak_driver.tcl > $(@D)/electrical_weak_driver.log
+	ln -sf $(abspath $(FLOW_DIR)/6_final.spef) $(CASES)/electrical_weak_driver.spef
+
 $(CASES)/clock_tree_faults.odb: tests/cases/clock_tree_faults.tcl
 	mkdir -p $(@D)
 	CASE_IN=$(if $(wildcard $(CLOCK_DB)),$(CLOCK_DB),$(FLOW_DIR)/3_place.odb) CASE_OUT=$@ FLOW_DIR=$(CHECKS_DIR) VT="$(VT)" \
@@ -194,7 +201,7 @@ $(CASES)/scan_enable_slow.odb: $(FLOW_DIR)/3_place.odb tests/cases/scan_enable_s
 
 check-selftest: $(CASES)/hold_cells_over_limit.odb $(CASES)/clock_tree_faults.odb $(CASES)/clock_power_truncated_activity.tcl $(CASES)/floorplan_faults.odb $(CASES)/rtl_open_proto_ready $(CASES)/scan_short_chain.v \
   $(CASES)/clock_late_port_register.odb $(CASES)/slices_moved_register.odb $(CASES)/slices_flat_block.odb \
-  $(CASES)/scan_enable_slow.odb check-scan-sample
+  $(CASES)/scan_enable_slow.odb $(CASES)/electrical_weak_driver.odb check-scan-sample
 	@$(EXPECT) floorplan 'read pins do not face north' 'the pin order gives' 'shapes on M8' \
 	  'not the frozen outline' 'not 54% within one point' -- \
 	  $(call floorplan_check,$(CASES)/floorplan_faults.odb)
@@ -219,4 +226,7 @@ check-selftest: $(CASES)/hold_cells_over_limit.odb $(CASES)/clock_tree_faults.od
 	  $(call clock_power_report,$(CLOCK_POWER_DB),$(CLOCK_POWER_SPEF),$(CASES)/clock_power_truncated_activity.tcl)
 	@$(EXPECT) scan-enable 'scan_en takes [0-9.]+ ps at ss, over the 5500 ps budget' -- \
 	  $(call scan_enable_check,$(CASES)/scan_enable_slow.odb)
+	@$(EXPECT) electrical 'func mode breaks [0-9]+ slew or capacitance limits' -- \
+	  env FLOW_DIR=$(CASES) MODE=func CHECK_DB=electrical_weak_driver.odb CHECK_SPEF=electrical_weak_driver.spef \
+	  CHECK_STAGE=electrical_weak_driver NUM_THREADS=4 $(OPENROAD) flow/electrical_check.tcl
 	@echo "check-selftest: pass, every check failed on its bad input"
