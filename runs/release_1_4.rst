@@ -177,7 +177,9 @@ Slew after the last route
 also runs where the extraction before it breaks a slew or capacitance limit, repairs the broken limits with
 ``repair_design`` at 20% margin, and then reads the hold misses. A third functional round follows the second, and the
 stage ends with ``flow/electrical_check.tcl`` in both modes on its last extraction, which stops the stage on any
-broken limit. On the first final database above (23 pins over the limit) the check reported 23 and failed. A probe of
+broken limit. On the first final database above (23 pins over the limit) the check reported 23 and failed, and
+``make check-selftest`` runs it on a copy of the final database whose widest buffered net's driver is swapped for
+HB1xp67 (``1c3f0e7``; on this run's database, 100 broken limits). A probe of
 ``repair_design`` on that database at 4 threads (not committed) found 5 nets over a 10% margin (6 buffers) and 15 over a
 20% margin (26 buffers). The first two rounds run as before where no limit is broken, and both had read none.
 
@@ -256,8 +258,9 @@ Main is release 1.4: the branch stage, the trunk's guides and the post-route sta
 figures are this run's. The release was not built at one go from one commit: its stages up to the clock tree ran at
 ``b5f5f6b`` (the same inputs as ``0bf24f9``, which make's content stamps accepted), its routing and the first two
 post-route rounds at ``0bf24f9``, and the rest at ``7894ce4``, whose changes leave the earlier stages and those two
-rounds as they ran. A clean clone of ``48eca2a`` or later should build the same stages from one commit by ``make
-signoff``; that was not run.
+rounds as they ran. ``make final views`` at ``f5d4521`` in the release clone rebuilt nothing (the post-route stage's
+stamp was written by the hand-run lines above). A clean clone of ``48eca2a`` or later should build the same stages
+from one commit by ``make signoff``; that was not run.
 
 Open
 ----

@@ -115,8 +115,8 @@ From release 1.2 on, main's RTL, model, bench and `design.json` are those of rel
 built from a clean clone of `48eca2a` or later by `make signoff` and `signoff run signoff/tisza_mae.toml --release`
 (about 3.5 h at 8 threads: detailed routing 66 min and up to three whole-block routes of 40 to 55 min in the post-route
 stage); its release run went through those stages in steps over three commits, whose later changes leave the earlier
-stages as they ran (`runs/release_1_4.rst`), and no run at one go from one commit was made. `views/`
-holds release 1.4's LEF abstract and timing models.
+stages as they ran (`runs/release_1_4.rst`), and no run at one go from one commit was made; `make final views` at `f5d4521` in
+that clone rebuilt nothing. `views/` holds release 1.4's LEF abstract and timing models.
 
 ## Status
 
@@ -173,7 +173,8 @@ Known weaknesses, not failing any check (those of the ECO concern release 1.1 at
   (`runs/release_1_4.rst`).
 - The new report and check scripts repeat a few lines of library loading and database checks from the older ones
   (`scripts/check_clock_tree.tcl`, `scripts/check_clock.tcl` and `scripts/check_scan_enable.tcl`,
-  `scripts/report_clock_tree.tcl` and `flow/views.tcl`).
+  `scripts/report_clock_tree.tcl` and `flow/views.tcl`), and `flow/electrical_check.tcl` opens as
+  `flow/timing_check.tcl` does; the latter is an input of the global-route stage, so it was left unchanged.
 
 - Release 1.0's post-route ECO routes with every start net free, so a few nets take 30 to 60 minutes and 24 GB while
   the router walks the whole die (`runs/eco_stage.rst`). Release 1.1's ECO holds the start nets' wires as fixed shapes
@@ -248,6 +249,6 @@ copied here.
 | `make check-lef`, `make check-floorplan`, `make check-slices` | the hand-off abstract, the outline and floorplan, the byte slices |
 | `make check-scan-enable` | `scan_en`'s tree timed at SS from the pin to every scan-flop and clock-gate enable, against the 5.5 ns of the integration manual, Shift mode |
 | `make report-clock-tree`, `make report-hold-cells` | the clock tree's levels, insertion and skew at SS and FF; the hold cells by where their paths continue, against the limit of 1,198 |
-| `make check-selftest` | every project check on its bad input, each of which must fail |
+| `make check-selftest` | every project check, and the post-route stage's closing slew and capacitance check, on its bad input, each of which must fail |
 
 `build/` holds every generated file and is never committed.
