@@ -177,11 +177,11 @@ Slew after the last route
 also runs where the extraction before it breaks a slew or capacitance limit, repairs the broken limits with
 ``repair_design`` at 20% margin, and then reads the hold misses. A third functional round follows the second, and the
 stage ends with ``flow/electrical_check.tcl`` in both modes on its last extraction, which stops the stage on any
-broken limit. On the first final database above (23 pins over the limit) the check reported 23 and failed, and
-``make check-selftest`` runs it on a copy of the final database whose widest buffered net's driver is swapped for
-HB1xp67 (``1c3f0e7``; on this run's database, 100 broken limits). A probe of
-``repair_design`` on that database at 4 threads (not committed) found 5 nets over a 10% margin (6 buffers) and 15 over a
-20% margin (26 buffers). The first two rounds run as before where no limit is broken, and both had read none.
+broken limit. On the first final database above (23 pins over the limit) the check reported 23 and failed, and a
+probe of ``repair_design`` on it at 4 threads (not committed) found 5 nets over a 10% margin (6 buffers) and 15 over a
+20% margin (26 buffers). ``make check-selftest`` runs the check on a copy of the final database whose widest buffered
+net's driver is swapped for HB1xp67 (``1c3f0e7``; on this run's final database, 100 broken limits). The first two
+rounds run as before where no limit is broken, and both had read none.
 
 The release clone was pulled to ``7894ce4`` with no make running, and the new rounds were run by hand with make's own
 recipe lines from the third round on (``make -f Makefile -f`` a file that holds those lines, kept outside the
@@ -203,8 +203,8 @@ Sign-off of release 1.4
 The timing models were committed (``edfb72b``) and pulled into the clone. ``signoff run signoff/tisza_mae.toml
 --record`` there (own ``--out``, 21:00 UTC) gave SIGNOFF PASS with 29 checks passed (frozen, antenna, levels, faults
 and record not applicable) and wrote ``runs/signoff.csv`` (``48eca2a``, where ``clock_port_registers`` also left
-``signoff/pending``). ``signoff run --release`` at ``48eca2a`` in the same clone: SIGNOFF PASS, 30 checks (``record`` 17 of 17). ``make
-signoff-checks`` ran beside the first on the same database.
+``signoff/pending``). ``signoff run --release`` at ``48eca2a`` in the same clone:
+SIGNOFF PASS, 30 checks (``record`` 17 of 17). ``make signoff-checks`` ran beside the first on the same database.
 
 ================================ =========================== ===========================
 Figure (sign-off unless named)   Release 1.3                 Release 1.4
