@@ -259,8 +259,12 @@ figures are this run's. The release was not built at one go from one commit: its
 ``b5f5f6b`` (the same inputs as ``0bf24f9``, which make's content stamps accepted), its routing and the first two
 post-route rounds at ``0bf24f9``, and the rest at ``7894ce4``, whose changes leave the earlier stages and those two
 rounds as they ran. ``make final views`` at ``f5d4521`` in the release clone rebuilt nothing (the post-route stage's
-stamp was written by the hand-run lines above). A clean clone of ``48eca2a`` or later should build the same stages
-from one commit by ``make signoff``; that was not run.
+stamp was written by the hand-run lines above).
+
+A rebuild at one go followed: ``make signoff`` in a clean clone of ``4f47a24`` with an empty build folder and an empty
+HOME, from 21:42 UTC. Its synthesis netlist and its floorplan, placement, clock-tree, global-route and detailed-route
+databases are equal byte for byte to the release run's (SHA-256; the routed SPEF differs only in its date line), the
+detailed route in 3,984 s.Its post-route stage had not ended when this was written.
 
 Open
 ----
