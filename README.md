@@ -115,8 +115,9 @@ From release 1.2 on, main's RTL, model, bench and `design.json` are those of rel
 built from a clean clone of `48eca2a` or later by `make signoff` and `signoff run signoff/tisza_mae.toml --release`
 (about 3.5 h at 8 threads: detailed routing 66 min and up to three whole-block routes of 40 to 55 min in the post-route
 stage); its release run went through those stages in steps over three commits, whose later changes leave the earlier
-stages as they ran (`runs/release_1_4.rst`), and no run at one go from one commit was made; `make final views` at `f5d4521` in
-that clone rebuilt nothing. `views/` holds release 1.4's LEF abstract and timing models.
+stages as they ran (`runs/release_1_4.rst`); `make final views` at `f5d4521` in that clone rebuilt nothing. `make signoff` in a clean
+clone of `4f47a24` reproduced its databases byte for byte through detailed routing; its later stages had not ended
+when this was written. `views/` holds release 1.4's LEF abstract and timing models.
 
 ## Status
 
