@@ -263,8 +263,9 @@ stamp was written by the hand-run lines above).
 
 A rebuild at one go followed: ``make signoff`` in a clean clone of ``4f47a24`` with an empty build folder and an empty
 HOME, from 21:42 UTC. Its synthesis netlist and its floorplan, placement, clock-tree, global-route and detailed-route
-databases are equal byte for byte to the release run's (SHA-256; the routed SPEF differs only in its date line), the
-detailed route in 3,984 s.Its post-route stage had not ended when this was written.
+databases, and the post-route stage's first and second rounds' databases, are equal byte for byte to the release run's
+(SHA-256; the routed SPEF differs only in its date line), the detailed route in 3,984 s. The rest of the rebuild had not
+ended when this was written.
 
 Open
 ----

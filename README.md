@@ -116,8 +116,8 @@ built from a clean clone of `48eca2a` or later by `make signoff` and `signoff ru
 (about 3.5 h at 8 threads: detailed routing 66 min and up to three whole-block routes of 40 to 55 min in the post-route
 stage); its release run went through those stages in steps over three commits, whose later changes leave the earlier
 stages as they ran (`runs/release_1_4.rst`); `make final views` at `f5d4521` in that clone rebuilt nothing. `make signoff` in a clean
-clone of `4f47a24` reproduced its databases byte for byte through detailed routing; its later stages had not ended
-when this was written. `views/` holds release 1.4's LEF abstract and timing models.
+clone of `4f47a24` reproduced its databases byte for byte through the post-route stage's second round; the rest had
+not ended when this was written. `views/` holds release 1.4's LEF abstract and timing models.
 
 ## Status
 
