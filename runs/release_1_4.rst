@@ -255,7 +255,8 @@ Where main stands
 -----------------
 
 Main is release 1.4: the branch stage, the trunk's guides and the post-route stage of ``7894ce4``; its views and
-figures are this run's. The release was not built at one go from one commit: its stages up to the clock tree ran at
+figures are this run's, and a rebuild at one go from a clean clone of ``4f47a24`` reproduced them (below). The release
+run itself was not built at one go from one commit: its stages up to the clock tree ran at
 ``b5f5f6b`` (the same inputs as ``0bf24f9``, which make's content stamps accepted), its routing and the first two
 post-route rounds at ``0bf24f9``, and the rest at ``7894ce4``, whose changes leave the earlier stages and those two
 rounds as they ran. ``make final views`` at ``f5d4521`` in the release clone rebuilt nothing (the post-route stage's
@@ -263,9 +264,11 @@ stamp was written by the hand-run lines above).
 
 A rebuild at one go followed: ``make signoff`` in a clean clone of ``4f47a24`` with an empty build folder and an empty
 HOME, from 21:42 UTC. Its synthesis netlist and its floorplan, placement, clock-tree, global-route and detailed-route
-databases, and the post-route stage's first and second rounds' databases, are equal byte for byte to the release run's
-(SHA-256; the routed SPEF differs only in its date line), the detailed route in 3,984 s. The rest of the rebuild had not
-ended when this was written.
+databases, every post-route round's database and the final database are equal byte for byte to the release run's
+(SHA-256; the SPEF and GDS files differ in their date lines), and so are the LEF abstract and both timing models to the
+committed views. Detailed route 3,984 s, post-route rounds 3,133, 3,347 and 3,108 s. Its ``signoff run`` gave SIGNOFF
+PASS, 30 checks (``record`` 17 of 17), and its project checks passed but ``check-floorplan`` (utilization), so make
+ended with status 2 at 02:31 UTC, after 4 h 49 min.
 
 Open
 ----

@@ -23,8 +23,8 @@ views`, whose post-route stage was continued from its third round at `7894ce4` a
 left one net over the slew limit. `signoff run --record` in the same clone at `edfb72b` (the views committed) gave
 SIGNOFF PASS with 29 checks and wrote the record of figures (`48eca2a`), and `signoff run --release` at `48eca2a` gave
 SIGNOFF PASS, 30 checks (`record` 17 of 17). The project's checks (`make signoff-checks`) pass but for `check-floorplan` (utilization, listed in
-`signoff/pending`). The release was built in steps over three commits, not at one go (`runs/release_1_4.rst`, Where
-main stands). `runs/` has the records of the runs and `runs/runs.rst` their table.
+`signoff/pending`). The release run was built in steps over three commits, and `make signoff` from a clean clone of `4f47a24` then
+rebuilt it at one go, byte for byte, with SIGNOFF PASS (`runs/release_1_4.rst`, Where main stands). `runs/` has the records of the runs and `runs/runs.rst` their table.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -113,11 +113,11 @@ From release 1.2 on, main's RTL, model, bench and `design.json` are those of rel
 1.1 targets have left main's Makefile. Release 1.2 is rebuilt at `8310eb5`, and release 1.3 from a clean clone of
 `93074f5` by `make signoff` (about 2 h at 8 threads) and `signoff run signoff/tisza_mae.toml --release`. Release 1.4 is
 built from a clean clone of `48eca2a` or later by `make signoff` and `signoff run signoff/tisza_mae.toml --release`
-(about 3.5 h at 8 threads: detailed routing 66 min and up to three whole-block routes of 40 to 55 min in the post-route
+(4 h 49 min at 8 threads: detailed routing 66 min and three whole-block routes of 52 to 56 min in the post-route
 stage); its release run went through those stages in steps over three commits, whose later changes leave the earlier
 stages as they ran (`runs/release_1_4.rst`); `make final views` at `f5d4521` in that clone rebuilt nothing. `make signoff` in a clean
-clone of `4f47a24` reproduced its databases byte for byte through the post-route stage's second round; the rest had
-not ended when this was written. `views/` holds release 1.4's LEF abstract and timing models.
+clone of `4f47a24` with an empty HOME then rebuilt it at one go in 4 h 49 min: every database and view equal byte for
+byte to the release run's, SIGNOFF PASS with 30 checks, and every project check passing but `check-floorplan`. `views/` holds release 1.4's LEF abstract and timing models.
 
 ## Status
 
