@@ -7,8 +7,9 @@ ring, clocks, resets and scan ports on the south edge. Its supply pins are on M7
 This manual gives what the chip needs to place, connect, power and time the block. Port behaviour is given in the
 interface manual, and the floorplan in the specification.
 
-Figures come from the release 1.4 run (run record *Release 1.4*: a clean clone built by ``make final views``, signed
-off by ``signoff run --record`` and ``--release``), whose views ``views/`` holds, unless a row names another source.
+Figures come from the release 1.4 run (run record *Release 1.4*: a clean clone built by ``make final views``, judged
+by ``signoff run --record`` and ``--release`` (SIGNOFF PASS)), whose views ``views/`` holds, unless a row names another
+source.
 
 Views
 -----

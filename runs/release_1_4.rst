@@ -4,8 +4,8 @@ Release 1.4: port registers within the window
 Release 1.4 is to be release 1.3's RTL (``8175171``), outline, pins, floorplan, supply grid and flow with changes to
 the ``clk`` tree, made because 14 of release 1.3's 693 port registers arrived 31.2 to 32.8 ps before the mean ``clk``
 arrival against the plan's 30 ps (``make check-clock``, run record *Release 1.3*). This record gives its runs. The
-release run of ``0bf24f9``, whose post-route stage was continued with ``7894ce4``, is signed off (Sign-off of release
-1.4, below).
+release run of ``0bf24f9``, whose post-route stage was continued with ``7894ce4``, passes the sign-off command (Sign-off
+of release 1.4, below) but misses utilization, so it is not signed off.
 
 Cause
 -----

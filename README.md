@@ -82,9 +82,9 @@ The run's notes are in `runs/release_1_4.rst`; earlier releases' are in `runs/re
 
 | Release | Commit | Signed off | Open |
 |---|---|---|---|
-| 1.4 | `48eca2a` (flow `7894ce4`, views `edfb72b`, record `48eca2a`) | SIGNOFF PASS, 29 checks, in `signoff run --record` in the release run's clean clone (`runs/release_1_4.rst`), and 30 checks in `signoff run --release` at `48eca2a`; every project check passes but `check-floorplan` | `signoff/pending`: utilization 52.95% against 54% within one point; the items under Known weaknesses below |
-| 1.3 | `862b222` (RTL `8175171`, post-route stage `fa69acb`, views `91409e2`, record `862b222`) | SIGNOFF PASS, 29 checks, in `signoff run --record` in the release run's clean clone (`runs/release_1_3.rst`), and 30 checks in `signoff run --release` at `862b222`; every project check passes but `check-floorplan` and `check-clock` | `signoff/pending`: utilization 52.94% against 54% within one point, 14 port registers 31.2 to 32.8 ps from the mean `clk` arrival against 30 ps; the items under Known weaknesses below |
-| 1.2 | `8310eb5` (flow `b1b2e8e`, views `427a2b0`, record `7cc5210`) | SIGNOFF PASS, 29 checks, in a full `signoff run --record` in the release run's clean clone (`runs/release_1_2.rst`); every project check passes but `check-floorplan` (utilization); `make signoff` and `signoff run --release` at `8310eb5` in the same clone: SIGNOFF PASS, 30 checks | utilization 52.98% against 54% within one point; the three faults that release 1.3 repairs |
+| 1.4 | `48eca2a` (flow `7894ce4`, views `edfb72b`, record `48eca2a`) | no: SIGNOFF PASS, 29 checks, in `signoff run --record` in the release run's clean clone (`runs/release_1_4.rst`), and 30 checks in `signoff run --release` at `48eca2a`; every project check passes but `check-floorplan` | `signoff/pending`: utilization 52.95% against 54% within one point; the items under Known weaknesses below |
+| 1.3 | `862b222` (RTL `8175171`, post-route stage `fa69acb`, views `91409e2`, record `862b222`) | no: SIGNOFF PASS, 29 checks, in `signoff run --record` in the release run's clean clone (`runs/release_1_3.rst`), and 30 checks in `signoff run --release` at `862b222`; every project check passes but `check-floorplan` and `check-clock` | `signoff/pending`: utilization 52.94% against 54% within one point, 14 port registers 31.2 to 32.8 ps from the mean `clk` arrival against 30 ps; the items under Known weaknesses below |
+| 1.2 | `8310eb5` (flow `b1b2e8e`, views `427a2b0`, record `7cc5210`) | no: SIGNOFF PASS, 29 checks, in a full `signoff run --record` in the release run's clean clone (`runs/release_1_2.rst`); every project check passes but `check-floorplan` (utilization); `make signoff` and `signoff run --release` at `8310eb5` in the same clone: SIGNOFF PASS, 30 checks | utilization 52.98% against 54% within one point; the three faults that release 1.3 repairs |
 | 1.0 | `05c2b79` | yes: `make signoff` and `signoff run --release` give SIGNOFF PASS, and every project check passes; rebuilt from a clean clone of `c5ec114` on 2026-12-24 with the same figures (`runs/release_1_1.rst`) | nothing in `signoff/pending`; the items under Known weaknesses below |
 | 1.1 | `8f8824d` (ECO scripts `6cc6cc9`, views `37e11c5`) | yes: `signoff run --release` gives SIGNOFF PASS, 31 checks, and every project check passes; `make signoff` at one go at `8f8824d` in the clean clone (release 1.0's build of `c5ec114` carried over, make rebuilt nothing) gave SIGNOFF PASS for both releases and passed every project check | nothing in `signoff/pending`; the items under Known weaknesses below |
 
@@ -147,8 +147,8 @@ Release 1.4: the cause of release 1.3's port-register miss found (one branch lef
 stage's branch stage that mends it (`b5f5f6b`), the trunk's own guides that keep it off M4 (`7306cfc`, `0bf24f9`;
 specification, Clock tree), the post-route stage's repair of limits that its own routes break and its closing check
 (`7894ce4`; specification, Hold repair; design review, R3), and the release run with its views and record
-(`runs/release_1_4.rst`): every port register within 30 ps of the mean `clk` arrival, mean insertion 285.5 ps, signed
-off.
+(`runs/release_1_4.rst`): every port register within 30 ps of the mean `clk` arrival, mean insertion 285.5 ps; it passes
+the sign-off command and every project check but `check-floorplan` (utilization, listed), so it is not signed off.
 
 Open, in `signoff/pending`: utilization 52.95% against 54% within one point, because the outline is fixed at RTL freeze
 and release 1.2 took 225 um2 of cells out, as its cell-area target asked. The clock-gating check at the clones of
