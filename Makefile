@@ -61,8 +61,8 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp
 	$(RUN) 2_floorplan openroad -exit -no_splash -no_init flow/floorplan.tcl
 
 # byte slices, global placement, repair and detailed placement
-PLACE := flow/setup.tcl flow/checks.tcl flow/reports.tcl flow/slice_bands.tcl flow/slices.tcl flow/scan_stitch.tcl flow/place.tcl \
-  constraints/func.sdc constraints/crossings.sdc
+PLACE := flow/setup.tcl flow/checks.tcl flow/reports.tcl flow/slice_bands.tcl flow/slices.tcl flow/spares.tcl flow/scan_stitch.tcl \
+  flow/place.tcl constraints/func.sdc constraints/crossings.sdc
 
 $(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< $(PLACE) $(KIT) $(SETTINGS)

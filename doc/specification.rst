@@ -262,6 +262,34 @@ reports every such register outside its band.
 The power grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the block's supply pins. M8 and M9 are
 left to the chip, and signal routing stays on M2 to M7.
 
+Spare cells
+-----------
+
+The block carries spare cells so that a change of the kind that release 1.1 made (Release 1.1, below) can be made in the
+metal layers alone. They come in three groups, one for each unit whose registers such a change touched, and each group
+holds what that change needed in all: 40 scan flip-flops and 110 gates.
+
+============ ============================== ==========================================
+Group        Placed among the registers of  Flip-flops
+============ ============================== ==========================================
+``ring``     ``mae_ring_node``              40 on ``ring_clk``
+``config``   ``mae_config_sync``            20 on ``ring_clk``, 20 on ``clk``
+``ingest``   ``mae_inst_ingest``            40 on ``clk``
+============ ============================== ==========================================
+
+The flip-flops are SDFHx1, the block's scan flop. Each group's 110 gates follow the masters that synthesis uses most:
+16 INVx1, 16 NOR2x1, 12 each of AO21x1, AOI21x1 and OAI21x1, 10 each of XOR2x2 and NAND2x1, 8 BUFx2, 6 AND2x2, 4 AO22x1
+and 4 MAJx2. Every spare input but a flop's clock, scan enable and scan input is tied low, by one TIELOx1 for each 16
+inputs, and every gate output is left open. A spare flop's clock pin is on its clock's root net, so the clock tree
+balances it with the other ungated registers, and the scan chains of its clock take it by placement like any other
+flop. A change that uses a spare flop moves its D from the tie to the new logic and takes its QN, which also feeds the
+next scan input of its chain, to the new loads; a spare gate's inputs move from the tie to the change's nets. The set
+is 150 cells and 18 tie cells a group, 75.5 um2 of cells and 2.4 um2 of ties in all, about 1% of the cell area.
+
+The flow adds the set after global placement (``flow/spares.tcl``), in a square block around the mean place of the
+group's unit registers, and detailed placement legalizes it with the rest. The cells count in the utilization as other
+standard cells do. Their names begin with ``spare_`` and the group's name.
+
 Clock tree
 ----------
 
@@ -455,11 +483,11 @@ checker over the new wires' box, with every wire regular: a start net that a mar
 net is freed, with its wires as the router's start, and the route runs again and is checked again. A start net that a
 router marker names against the new wires is freed the same way.
 
-The block has no spare cells, so the change uses new cells on the base layers and rewires every layer above. A
-metal-only change would have needed about 40 spare flip-flops and 110 spare gates near the ring node, the
-configuration crossing and the instance ingest, already in the scan chains and on the clock tree. Later releases should
-carry such a set, about 1% of the cell area in groups near the configuration registers, where register changes of this
-kind land, so that the base layers and the placement stay untouched.
+Release 1.1's block had no spare cells, so the change uses new cells on the base layers and rewires every layer above.
+A metal-only change would have needed about 40 spare flip-flops and 110 spare gates near the ring node, the
+configuration crossing and the instance ingest, already in the scan chains and on the clock tree. From release 1.5 on
+the block carries such a set in each of those three places (Spare cells), so that the base layers and the placement
+stay untouched by a change of this kind.
 
 ECO estimate
 ~~~~~~~~~~~~

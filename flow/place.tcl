@@ -22,7 +22,8 @@ insert_buffer -net scan_en -buffer_cell BUFx2_ASAP7_75t_$vt -buffer_name scan_en
 # global placement
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 
-# scan chains by placement
+# spare cells near the registers where changes land, then scan chains by placement
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 estimate_parasitics -placement
 
