@@ -5,7 +5,7 @@ VT ?= LVT
 CHECKS_DIR := build/checks
 OPENROAD := openroad -exit -no_splash -no_init
 
-.PHONY: report-hold-causes check-clock-loads check-clock-insertion report-clock-power report-hold-cells report-clock-tree check-floorplan check-reset-x check-scan-shift check-vt check-clock check-scan-sample check-lef check-selftest check-scan-enable
+.PHONY: report-hold-causes check-clock-loads check-clock-insertion report-clock-power report-hold-cells report-clock-tree check-floorplan check-spares check-reset-x check-scan-shift check-vt check-clock check-scan-sample check-lef check-selftest check-scan-enable
 
 floorplan_check = env CHECK_DB=$(1) $(OPENROAD) scripts/check_floorplan.tcl
 reset_check = python3 scripts/check_reset_x.py --rtl $(1) --out $(2)
@@ -21,6 +21,12 @@ CHECK_DB ?= $(FLOW_DIR)/3_place.odb
 
 check-floorplan: $(CHECK_DB)
 	$(call floorplan_check,$(CHECK_DB))
+
+# the spare set (specification, Spare cells) on the same database
+spares_check = env CHECK_DB=$(1) $(OPENROAD) scripts/check_spares.tcl
+
+check-spares: $(CHECK_DB)
+	$(call spares_check,$(CHECK_DB))
 
 # four-state reset of the rtl from an unknown state
 check-reset-x:
@@ -152,6 +158,10 @@ $(CASES)/floorplan_faults.odb: $(FLOW_DIR)/3_place.odb tests/cases/floorplan_fau
 	mkdir -p $(@D)
 	CASE_IN=$< CASE_OUT=$@ $(OPENROAD) tests/cases/floorplan_faults.tcl > $(@D)/floorplan_faults.log
 
+$(CASES)/spares_faults.odb: $(FLOW_DIR)/3_place.odb tests/cases/spares_faults.tcl
+	mkdir -p $(@D)
+	CASE_IN=$< CASE_OUT=$@ $(OPENROAD) tests/cases/spares_faults.tcl > $(@D)/spares_faults.log
+
 $(CASES)/rtl_open_proto_ready: tests/cases/reset_x_open_proto_ready.patch $(wildcard rtl/*.sv rtl/*.svh rtl/models/*.sv)
 	rm -rf $@ && mkdir -p $@
 	cp -r rtl/. $@
@@ -199,12 +209,15 @@ $(CASES)/scan_enable_slow.odb: $(FLOW_DIR)/3_place.odb tests/cases/scan_enable_s
 	mkdir -p $(@D)
 	CASE_IN=$< CASE_OUT=$@ $(OPENROAD) tests/cases/scan_enable_slow.tcl > $(@D)/scan_enable_slow.log
 
-check-selftest: $(CASES)/hold_cells_over_limit.odb $(CASES)/clock_tree_faults.odb $(CASES)/clock_power_truncated_activity.tcl $(CASES)/floorplan_faults.odb $(CASES)/rtl_open_proto_ready $(CASES)/scan_short_chain.v \
+check-selftest: $(CASES)/hold_cells_over_limit.odb $(CASES)/clock_tree_faults.odb $(CASES)/clock_power_truncated_activity.tcl $(CASES)/floorplan_faults.odb $(CASES)/spares_faults.odb $(CASES)/rtl_open_proto_ready $(CASES)/scan_short_chain.v \
   $(CASES)/clock_late_port_register.odb $(CASES)/slices_moved_register.odb $(CASES)/slices_flat_block.odb \
   $(CASES)/scan_enable_slow.odb $(CASES)/electrical_weak_driver.odb check-scan-sample
 	@$(EXPECT) floorplan 'read pins do not face north' 'the pin order gives' 'shapes on M8' \
 	  'not the frozen outline' 'not 54% within one point' -- \
 	  $(call floorplan_check,$(CASES)/floorplan_faults.odb)
+	@$(EXPECT) spares 'group config: 19 flop clk, the plan has 20' 'group ring: 1 cells more than 20 um' \
+	  'spare_ingest_invx1_0 drives a net while its inputs are tied' 'spare_ingest_flop_clk_1 is in no scan chain' \
+	  'group ingest: 1 flop ring_clk, the plan has 0' -- $(call spares_check,$(CASES)/spares_faults.odb)
 	@$(EXPECT) reset-x 'proto_ready is x' -- $(call reset_check,$(CASES)/rtl_open_proto_ready,$(CASES)/reset)
 	@$(EXPECT) scan-shift 'chain 0 .*bits wrong from shift [0-9]+, pattern seen after [0-9]+ shifts' -- \
 	  $(call scan_check,$(CASES)/scan_short_chain.v,$(SAMPLE_DIR)/stitched_chains.rpt,mae_config_sync,$(CASES)/scan)

@@ -1,11 +1,12 @@
-# continuous integration: function checks, the flow through placement, and the early sign-off
+# continuous integration: function checks, the flow through placement, the early sign-off and the
+# placed floorplan and spare set
 
 SIGNOFF_CONFIG := signoff/tisza_mae.toml
 CI_OUT := build/ci
 
 .PHONY: ci ci-model ci-function ci-early bench-lanes16
 
-ci: ci-model ci-function place ci-early check-floorplan bench-lanes16
+ci: ci-model ci-function place ci-early check-floorplan check-spares bench-lanes16
 
 ci-model:
 	python3 -m unittest discover -s tests/model
@@ -33,6 +34,7 @@ signoff: final views
 signoff-checks:
 	status=0; \
 	  $(MAKE) check-floorplan CHECK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
+	  $(MAKE) check-spares CHECK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	  $(MAKE) check-slices SLICE_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	  $(MAKE) check-lef LEF_VIEW=$(VIEWS_DIR)/tisza_mae.lef || status=1; \
 	  $(MAKE) check-reset-x || status=1; \

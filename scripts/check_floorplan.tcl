@@ -1,21 +1,5 @@
 set name check-floorplan
-set failures {}
-
-proc fail {message} {
-  global failures
-  lappend failures $message
-  puts "  FAIL $message"
-}
-
-proc stop {message} {
-  global name
-  puts "$name: FAIL: $message"
-  exit 1
-}
-
-proc um {dbu} {
-  return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
-}
+source scripts/check_faults.tcl
 
 proc plain {name} {
   return [string map {\\ {}} $name]
