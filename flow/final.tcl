@@ -6,6 +6,17 @@ file delete $report
 
 read_db $flow_dir/5_3_eco.odb
 set block [ord::get_db_block]
+
+# Verilog keeps a module's cells and wires in one namespace, and the spare set's tie nets bear
+# their tie cells' names (flow/spares.tcl): such a net takes the suffix _net.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances of the same name: $renamed"
 set_routing_layers -signal M2-M7 -clock M4-M7
 source $kit/setRC.tcl
 set ::clock_tree_built 1
