@@ -7,9 +7,9 @@ ring, clocks, resets and scan ports on the south edge. Its supply pins are on M7
 This manual gives what the chip needs to place, connect, power and time the block. Port behaviour is given in the
 interface manual, and the floorplan in the specification.
 
-Figures come from the release 1.4 run (run record *Release 1.4*: a clean clone built by ``make final views``, judged
-by ``signoff run --record`` and ``--release`` (SIGNOFF PASS)), whose views ``views/`` holds, unless a row names another
-source.
+Figures come from the release 1.5 run (run record *Release 1.5*: a clean clone built by ``make final views``, signed
+off by ``signoff run --record`` and ``--release`` and the project's checks), whose views ``views/`` holds, unless a row
+names another source.
 
 Views
 -----
@@ -119,8 +119,8 @@ stitched by placement and are described only by the netlist.
 ======= ============ ============== ===========================================================
 Chains  Clock        Flops a chain  Ports
 ======= ============ ============== ===========================================================
-0 to 14 ``clk``      477 or 478     ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]``
-15      ``ring_clk`` 166            ``scan_in[15]``, ``scan_out[15]``
+0 to 14 ``clk``      481 or 482     ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]``
+15      ``ring_clk`` 226            ``scan_in[15]``, ``scan_out[15]``
 ======= ============ ============== ===========================================================
 
 The lengths are those of the flow's chain report, written when placement stitches the chains. The clock tree stage
@@ -137,15 +137,15 @@ The enable is a buffer tree from the ``scan_en`` pin to the scan enable of every
 clock gate. Its worst delay at SS may be at most 5.5 ns: the 10 ns cycle less the latest change at 4.0 ns, and 0.5 ns
 for the setup time of the enable pins (at most 0.12 ns at SS) and the 27 ps setup uncertainty. ``make
 check-scan-enable`` times the tree at SS with ``scan_en`` released from its case analysis and fails above 5.5 ns. On
-release 1.4's final database, with its extracted parasitics (run record *Release 1.4*), it gives:
+release 1.5's final database, with its extracted parasitics (run record *Release 1.5*), it gives:
 
 ============================ ===== ================ ======================== ========================
 Enable pins                  Pins  Delay at SS      Change at 1.0 ns, after  Change at 4.0 ns, before
                                                     the cell's clock edge    the next edge
 ============================ ===== ================ ======================== ========================
-scan flops on ``clk``        7,168 128 to 2,137 ps  at least 0.82 ns         at least 4.12 ns
-scan flops on ``ring_clk``   166   45 to 454 ps     at least 0.95 ns         at least 5.62 ns
-clock-gate test enables      64    519 to 1,408 ps  at least 1.29 ns         at least 4.78 ns
+scan flops on ``clk``        7,228 118 to 2,443 ps  at least 0.82 ns         at least 3.81 ns
+scan flops on ``ring_clk``   226   43 to 427 ps     at least 0.95 ns         at least 5.65 ns
+clock-gate test enables      64    737 to 1,803 ps  at least 1.52 ns         at least 4.38 ns
 ============================ ===== ================ ======================== ========================
 
 Timing
@@ -175,20 +175,20 @@ cells and nets.
 ================================================ ==========================================================
 Clock tree of ``clk`` at SS                      Figure
 ================================================ ==========================================================
-insertion delay, mean at the registers           285.5 ps (limit 300 ps)
-spread over the 7,168 register clock pins        256.6 to 309.3 ps
-port registers from the mean arrival             all 693 within 30 ps: 264.0 to 299.4 ps
+insertion delay, mean at the registers           280.3 ps (limit 300 ps)
+spread over the 7,228 register clock pins        253.5 to 302.3 ps
+port registers from the mean arrival             all 693 within 30 ps: 259.3 to 291.6 ps
 ================================================ ==========================================================
 
 ===== ====== ============ ============
 Mode  Corner Setup (ps)   Hold (ps)
 ===== ====== ============ ============
-func  SS     +45.1        +22.6
-func  TT     +156.2       +11.3
-func  FF     +208.1       +3.3
-shift SS     +527.0       +22.6
-shift TT     +611.4       +11.3
-shift FF     +658.8       +3.3
+func  SS     +38.8        +18.1
+func  TT     +156.0       +9.5
+func  FF     +209.5       +3.8
+shift SS     +535.2       +11.6
+shift TT     +619.0       +9.5
+shift FF     +665.5       +3.8
 ===== ====== ============ ============
 
 The macros have a typical view only. Their timing arcs carry twice the cell derate (10% early and late), and every
@@ -214,7 +214,7 @@ VSS    4.61 mV (0.66%)              2.34% (16.4 mV)
 
 The percentages are of the 0.7 V typical supply.
 
-Power on the workload (8 instances over 16 tiles, functional mode, TT) is 98.2 mW, of which 76.8 mW is the macros',
+Power on the workload (8 instances over 16 tiles, functional mode, TT) is 98.3 mW, of which 76.8 mW is the macros',
 taken as 3 mW each plus their Liberty figures.
 
 Placement and routing
@@ -249,6 +249,32 @@ routing. It finds the block's macros and registers by name under the path and re
 macros, so a block mirrored or flipped is handled the same way. It fails on any register outside its band, listing
 each with its band and position, and on a path or database that it cannot read. The script may also be sourced in a
 session that holds the database.
+
+Spare cells
+-----------
+
+From release 1.5 on, the block carries spare cells for a change inside it that leaves the base layers alone
+(specification, Spare cells): three groups of 40 scan flops (SDFHx1) and 110 gates, each among the registers of the
+unit where a register change lands, with 18 TIELOx1 cells a group that tie the spare inputs low. On the final database
+of the release 1.5 run:
+
+=========== ================================= ============================ ===================================
+Group       Among the registers of            Flops                        Cell origins, um
+=========== ================================= ============================ ===================================
+``ring``    the ring node                     40 on ``ring_clk``           x 190.3 to 203.8, y 7.3 to 11.6
+``config``  the configuration crossing        20 on ``ring_clk``, 20 on    x 192.1 to 205.6, y 17.3 to 21.6
+                                              ``clk``
+``ingest``  the instance ingest               40 on ``clk``                x 201.5 to 215.1, y 42.9 to 47.0
+=========== ================================= ============================ ===================================
+
+A spare flop is named ``spare_GROUP_flop_CLOCK_N``, a gate ``spare_GROUP_MASTER_N`` (``spare_ring_nor2x1_3``) and a
+tie ``spare_GROUP_tie_N``. The flops sit in the scan chains and on the clock tree of their clock, with D tied low and
+QN driving the next scan input of their chain; the gates' outputs are open. A change that uses them moves inputs from
+the ties to its nets and takes outputs to its loads, in the metal layers; a spare flop keeps its clock, scan enable and
+chain. ``make check-spares CHECK_DB=...`` checks the set on a database: the count by group, clock and master, every
+cell within 20 um of the mean place of its unit's registers, the flops' clocks and chains and the ties, and it counts
+the spares that a change has taken as used. The 120 spare flops load the clock trees like other registers; their clock
+pins are part of the clock power below.
 
 Release 1.1
 -----------
@@ -352,13 +378,33 @@ FF ``max_clock_tree_path``      207.0 / 221.0           205.1 / 218.8
 The scan chains keep their lengths (Shift mode). The LEF keeps the same 529 pins, shapes, size and layers, and the file
 equals release 1.3's (run record *Release 1.4*).
 
+Release 1.5
+-----------
+
+Release 1.5 keeps release 1.4's RTL, ports, pins and their order, outline, floorplan, supply grid, clock tree and
+flow, and adds the spare set (Spare cells). Software and the port budgets need no change.
+
+The block is laid out anew, so every view but the LEF changes; the LEF abstract equals release 1.4's (run record
+*Release 1.5*). The chains grow by the spare flops (Shift mode). The chip's tree must be balanced to release 1.5's
+models, whose ``clk`` clock-tree arcs are 2 to 8 ps shorter than release 1.4's (``write_timing_model`` on each
+release's final database, rise and fall):
+
+=============================== ======================= =======================
+Arc                             Release 1.4, ps         Release 1.5, ps
+=============================== ======================= =======================
+SS ``min_clock_tree_path``      239.4 / 256.3           236.3 / 251.9
+SS ``max_clock_tree_path``      304.3 / 319.5           297.4 / 311.7
+FF ``min_clock_tree_path``      158.8 / 167.4           156.8 / 165.6
+FF ``max_clock_tree_path``      205.1 / 218.8           198.2 / 210.8
+=============================== ======================= =======================
+
 Open and estimated items
 ------------------------
 
 * The macros' timing is typical only (Timing), and their power is the 3 mW each that the limits assume, so the power
   and IR-drop figures rest on that estimate.
 * The GDS holds the macros as empty cells, because the kit has no layout for them. DRC ran its deck on 68 of the die's
-  338 windows and found 0 violations in the judged rules, with 28,735 markers in 14 rules that stock blocks also break.
+  338 windows and found 0 violations in the judged rules, with 28,765 markers in rules that stock blocks also break.
   LVS (7 of 7) traced metal and vias to the cells' pins, because the kit has no device deck.
 * The timing models were compared only with the committed ones, not with flat timing of the netlist in a chip.
 * No scan chain description beyond the netlist is handed off.

@@ -46,6 +46,11 @@ release_1_4    0bf24f9  post-route     +49.9    0        +2.5 (FF)   0         0
 release_1_4    0bf24f9  sign-off       +42.6    0        +2.6 (FF)   0         0            7,524
 release_1_4    7894ce4  post-route     +47.0    0        +3.1 (FF)   0         0            7,627
 release_1_4    7894ce4  sign-off       +45.1    0        +3.3 (FF)   0         0            7,527
+release_1_5    16b7890  global route   +11.2    0        +4.1 (FF)   0         not routed   7,697
+release_1_5    16b7890  detailed route +34.4    0        -9.5 (FF)   0         0            7,698
+release_1_5    16b7890  post-route     +38.8    0        +3.8 (FF)   0         0            7,700
+release_1_5    16b7890  sign-off       +38.8    0        +3.8 (FF)   0         0            7,600
+release_1_5    59ecdd0  sign-off       +38.8    0        +3.8 (FF)   0         0            7,600
 ============== ======== ============== ======== ======== =========== ========= ============ ======================
 
 ``bench_mutants`` records the bench and mutants runs on the RTL.
@@ -81,4 +86,8 @@ is the layer range M5 to M7 with the trunk's guides (``c80d4f7``, not on main), 
 machine's memory. ``release_1_4`` is the release run, a clean clone of ``0bf24f9`` with the trunk's guides: its detailed route, its
 post-route stage after the second round, and sign-off's figures on its final database, where sign-off failed
 ``electrical`` on 23 slew pins and ``rebuilt`` (views not committed); then the same run's post-route stage continued
-from its third round at ``7894ce4``, and sign-off's figures on that final database (SIGNOFF PASS, release 1.4).
+from its third round at ``7894ce4``, and sign-off's figures on that final database (SIGNOFF PASS, release 1.4). ``release_1_5`` is
+the release run of release 1.5, a clean clone of ``16b7890`` with the spare set: its first sign-off row is from the
+run whose netlist reads failed on the spare ties' names (SIGNOFF FAIL, 20 checks passed; the timing figures are
+sign-off's own), and its second from the final database that the final stage of ``59ecdd0`` wrote from the same post-route
+database (SIGNOFF PASS).

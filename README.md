@@ -7,24 +7,22 @@ box meets it, the engine forms 100 logits as 32-term dot products, maps them thr
 bilinearly by four, crops to the box, thresholds, and arbitrates every pixel against the stored label. The block is
 hardened flat as `tisza_mae` on ASAP7 at 1.125 GHz (889 ps) at SS, with ten SRAM macros.
 
-![routed layout](runs/release_1_4.png)
+![routed layout](runs/release_1_5.png)
 
 ## Targets and results
 
-Main is release 1.4: release 1.3's RTL, outline, pins, floorplan and supply grid, with a `clk` tree that keeps every
-port register within 30 ps of the mean arrival, and a post-route stage that repairs what its own routes break. The
-clock-tree stage puts a buffer in front of the root of each branch that balancing leaves more than 12 ps early
-(`b5f5f6b`); the detailed-route and post-route stages draw the trunk's guides on M5 and M6 (`7306cfc`, `0bf24f9`),
-since the global router had put the trunk on M4; and a post-route round after the first also repairs a slew or
-capacitance limit that the route before it broke, with 20% margin, in a third functional round if needed, and the
-stage stops on a broken limit (`7894ce4`). The figures below are release 1.4's, from its release run
-(`runs/release_1_4.rst`): a clean clone of `0bf24f9` with an empty build folder and an empty HOME, built by `make final
-views`, whose post-route stage was continued from its third round at `7894ce4` after its second round's route had
-left one net over the slew limit. `signoff run --record` in the same clone at `edfb72b` (the views committed) gave
-SIGNOFF PASS with 29 checks and wrote the record of figures (`48eca2a`), and `signoff run --release` at `48eca2a` gave
-SIGNOFF PASS, 30 checks (`record` 17 of 17). The project's checks (`make signoff-checks`) pass but for `check-floorplan` (utilization, listed in
-`signoff/pending`). The release run was built in steps over three commits, and `make signoff` from a clean clone of `4f47a24` then
-rebuilt it at one go, byte for byte, with SIGNOFF PASS (`runs/release_1_4.rst`, Where main stands). `runs/` has the records of the runs and `runs/runs.rst` their table.
+Main is release 1.5: release 1.4's RTL, outline, pins, floorplan, supply grid, clock tree and post-route stage, with a
+set of spare cells for metal-only changes (specification, Spare cells): three groups of 40 scan flops and 110 gates
+near the ring node, the configuration crossing and the instance ingest, added after global placement, tied low and
+stitched into the chains and trees of their clocks (`16b7890`), with `make check-spares` to hold a database to the
+plan (`2c1c782`). With them the cells and macros fill 53.19% of the core, within the utilization target that releases
+1.2 to 1.4 missed. The figures below are release 1.5's, from its release run (`runs/release_1_5.rst`): a clean clone
+of `16b7890` with an empty build folder and an empty HOME, built by `make final views` in one go (3 h 43 min), whose
+final stage was run again at `59ecdd0` after sign-off's netlist reads had refused the spare ties' nets, which bore
+their cells' names. `signoff run --record` in the same clone at `7b3f086` gave SIGNOFF PASS with 29 checks and wrote
+the record of figures, and `signoff run --release` at `7b3f086` gave SIGNOFF PASS, 30 checks. The
+project's checks (`make signoff-checks`) all pass, and `signoff/pending` is empty, so release 1.5 is signed off.
+`runs/` has the records of the runs and `runs/runs.rst` their table.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -33,38 +31,45 @@ rebuilt it at one go, byte for byte, with SIGNOFF PASS (`runs/release_1_4.rst`, 
 | logit latency | at most 13 cycles | 12 (assertion in every run) | bench |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, in CI |
 | mutants | 85% caught, 70% in control | 29 of 30, 18 of 20 | sign-off `mutants`, in CI |
-| size | about 50,000 cells | 54,432 synthesized, 56,765 placed after routing | sign-off `size` |
-| setup, 889 ps clock | met at every corner, 5% OCV, 27 ps uncertainty | func +45.1 ps SS, +156.2 ps TT, +208.1 ps FF; shift +527.0 ps SS | sign-off `slack` |
-| hold | met at every corner | +22.6 ps SS, +11.3 ps TT, +3.3 ps FF, in both modes | sign-off `slack` |
-| utilization | 54% within one point | 52.95% (7,627 um2 of cells and taps and 9,138 um2 of macros: 16,765 of 31,659 um2): missed, listed in `signoff/pending` | `make check-floorplan` on the final database |
+| size | about 50,000 cells | 54,432 synthesized, 57,231 placed after routing, 450 of them spare cells and 54 their ties | sign-off `size` |
+| setup, 889 ps clock | met at every corner, 5% OCV, 27 ps uncertainty | func +38.8 ps SS, +156.0 ps TT, +209.5 ps FF; shift +535.2 ps SS | sign-off `slack` |
+| hold | met at every corner | func +18.1 ps SS, +9.5 ps TT, +3.8 ps FF; shift +11.6 ps SS, +9.5 ps TT, +3.8 ps FF | sign-off `slack` |
+| utilization | 54% within one point | 53.19% (7,701 um2 of cells and taps, 78 um2 of them the spare set, and 9,138 um2 of macros: 16,839 of 31,659 um2) | `make check-floorplan` on the final database |
 | outline | frozen at RTL freeze | die 258.12 by 129.06 um (33,313 um2), core 253.80 by 124.74 um | sign-off `goals`, `make check-floorplan` |
 | routing | no violations, M2 to M7 | 0 router violations, no open or short, overflow 0 | sign-off `routing` |
 | DRC, LVS | clean | DRC 0 violations in the judged rules; LVS 7 of 7 | sign-off `drc`, `lvs` |
 | static IR drop | at most 3% a rail | 8.37 mV (1.20%) on VDD, 4.61 mV (0.66%) on VSS | sign-off `ir` |
-| power | reported | 98.2 mW on the workload, 76.8 mW of it macros, 4.42 mW clock | sign-off `power` |
-| clock tree | port registers within 30 ps of the mean arrival | 693 port registers from 264.0 to 299.4 ps about a mean of 285.5 ps at SS, all within 30 ps (sign-off's port skew 21.5 ps against its bound of 44.5 ps) | sign-off `clocks`, `make check-clock` |
+| power | reported | 98.3 mW on the workload, 76.8 mW of it macros, 4.44 mW clock | sign-off `power` |
+| clock tree | port registers within 30 ps of the mean arrival | 693 port registers from 259.3 to 291.6 ps about a mean of 280.3 ps at SS, all within 30 ps (sign-off's port skew 20.9 ps against its bound of 44.5 ps) | sign-off `clocks`, `make check-clock` |
 | SLVT share | at most 35% | 0% | `make check-vt` |
 | byte slices | every slice register in its band | 0 of 1,808 outside | `make check-slices` |
-| scan | 16 chains, 15 on `clk` | 16 chains, shift passes through all on the final netlist; `scan_en` reaches every enable within 2,137 ps at SS, against 5.5 ns | `make check-scan-shift`, `make check-scan-enable` |
+| scan | 16 chains, 15 on `clk` | 16 chains, shift passes through all on the final netlist; `scan_en` reaches every enable within 2,443 ps at SS, against 5.5 ns | `make check-scan-shift`, `make check-scan-enable` |
 | reset, four-state | no control output unknown | pass | `make check-reset-x` |
-| hand-off LEF | pins in order on north and south, supplies on M7, M8 and M9 free | pass; the file equals releases 1.2's and 1.3's | `make check-lef` |
+| hand-off LEF | pins in order on north and south, supplies on M7, M8 and M9 free | pass; the file equals releases 1.2's to 1.4's | `make check-lef` |
 | equivalence and RTL proof | proved | equiv 6 of 6, rtl 6 of 6, gate simulation 24 of 24 | sign-off `equiv`, `rtl`, `gatesim` |
 
-Release 1.2's own targets, against release 1.1 (`8f8824d`, signed off), and where releases 1.3 and 1.4 stand on them
-(release 1.4's own target is the port-register row):
+Release 1.2's own targets, against release 1.1 (`8f8824d`, signed off), and where releases 1.3 to 1.5 stand on them
+(release 1.4's own target is the port-register row, release 1.5's the utilization row):
 
-| Target | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Goal | Run |
-|---|---|---|---|---|---|---|
-| clock power | 6.780 mW | 4.456 mW (65.7%) | 4.423 mW | 4.420 mW | at most 80%, 5.42 mW | sign-off `goals` (`clock_power_mw`) |
-| power | 100.525 mW | 98.262 mW | 98.227 mW | 98.225 mW | below 100.5 mW | sign-off `goals` (`power_mw`) |
-| cell area | 7,758.7 um2 | 7,533.6 um2 | 7,523.0 um2 | 7,526.5 um2 | below 7,758.6 um2 | sign-off `goals` (`cell_area_um2`) |
-| hold cells | 2,396 | 1,106 | 1,111 | 1,128 | at most 1,198 | `make report-hold-cells` |
-| `clk` tree cells that drive nothing | 542 | 0 (827 cells, 71 clock gates) | 0 (826 cells, 64 clock gates) | 0 (830 cells, 64 clock gates) | none | `make check-clock-loads` |
-| mean `clk` insertion at SS | 354.0 ps | 294.6 ps, LVT only | 285.5 ps, LVT only | 285.5 ps, LVT only | at most 300 ps | `make check-clock-insertion` |
-| port registers | within 30 ps | within 30 ps | 14 of 693 at 31.2 to 32.8 ps | within 30 ps (264.0 to 299.4 ps) | within 30 ps | `make check-clock` |
-| setup, func, SS / TT / FF | +5.8 / +104.0 / +155.4 ps | +25.9 / +141.2 / +188.8 ps | +44.3 / +149.1 / +199.7 ps | +45.1 / +156.2 / +208.1 ps | no worse | sign-off `slack` |
-| hold, SS / TT / FF | +24.0 / +14.1 / +7.0 ps | +18.6 / +10.2 / +4.1 ps | +20.4 / +11.3 / +4.3 ps | +22.6 / +11.3 / +3.3 ps | met | sign-off `slack` |
-| utilization | 53.7% | 52.98% | 52.94% | 52.95% | 54% within one point | `make check-floorplan`: missed |
+| Target | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5 | Goal | Run |
+|---|---|---|---|---|---|---|---|
+| clock power | 6.780 mW | 4.456 mW (65.7%) | 4.423 mW | 4.420 mW | 4.438 mW | at most 80%, 5.42 mW | sign-off `goals` (`clock_power_mw`) |
+| power | 100.525 mW | 98.262 mW | 98.227 mW | 98.225 mW | 98.340 mW | below 100.5 mW | sign-off `goals` (`power_mw`) |
+| cell area | 7,758.7 um2 | 7,533.6 um2 | 7,523.0 um2 | 7,526.5 um2 | 7,600.3 um2, 78 um2 of it spare cells | below 7,758.6 um2 | sign-off `goals` (`cell_area_um2`) |
+| hold cells | 2,396 | 1,106 | 1,111 | 1,128 | 1,097 | at most 1,198 | `make report-hold-cells` |
+| `clk` tree cells that drive nothing | 542 | 0 (827 cells, 71 clock gates) | 0 (826 cells, 64 clock gates) | 0 (830 cells, 64 clock gates) | 0 (830 cells, 64 clock gates) | none | `make check-clock-loads` |
+| mean `clk` insertion at SS | 354.0 ps | 294.6 ps, LVT only | 285.5 ps, LVT only | 285.5 ps, LVT only | 280.3 ps, LVT only | at most 300 ps | `make check-clock-insertion` |
+| port registers | within 30 ps | within 30 ps | 14 of 693 at 31.2 to 32.8 ps | within 30 ps (264.0 to 299.4 ps) | within 30 ps (259.3 to 291.6 ps) | within 30 ps | `make check-clock` |
+| setup, func, SS / TT / FF | +5.8 / +104.0 / +155.4 ps | +25.9 / +141.2 / +188.8 ps | +44.3 / +149.1 / +199.7 ps | +45.1 / +156.2 / +208.1 ps | +38.8 / +156.0 / +209.5 ps | no worse | sign-off `slack` |
+| hold, SS / TT / FF | +24.0 / +14.1 / +7.0 ps | +18.6 / +10.2 / +4.1 ps | +20.4 / +11.3 / +4.3 ps | +22.6 / +11.3 / +3.3 ps | +18.1 / +9.5 / +3.8 ps (shift SS +11.6 ps) | met | sign-off `slack` |
+| utilization | 53.7% | 52.98% | 52.94% | 52.95% | 53.19% | 54% within one point | `make check-floorplan`: missed in releases 1.2 to 1.4, met in 1.5 |
+
+Release 1.5's own targets, against release 1.4:
+
+| Target | Release 1.4 | Release 1.5 | Run |
+|---|---|---|---|
+| spare cells for a metal-only change of release 1.1's kind | none | 3 groups of 40 scan flops and 110 gates, with 54 ties, 77.9 um2, placed among the registers of the ring node, configuration crossing and instance ingest, every flop on its clock's tree and in a chain | `make check-spares` on the final database |
+| utilization | 52.95%: missed | 53.19%: met | `make check-floorplan` on the final database |
 
 Release 1.3's own targets, against release 1.2:
 
@@ -75,13 +80,14 @@ Release 1.3's own targets, against release 1.2:
 | `STATUS` around a ring reset | `FRAMES` and `BUSY` 0 at R3, and at E1 and E2 after a late frame | the core's values on every answered read, 24 resets | bench `status_resets` |
 | `scan_en` | no timing in any mode | stable one shift cycle before a capture edge and after it; tree 2,161 ps at SS | `make check-scan-enable` |
 
-The run's notes are in `runs/release_1_4.rst`; earlier releases' are in `runs/release_1_0.rst` to
-`runs/release_1_3.rst`.
+The run's notes are in `runs/release_1_5.rst`; earlier releases' are in `runs/release_1_0.rst` to
+`runs/release_1_4.rst`.
 
 ## Releases
 
 | Release | Commit | Signed off | Open |
 |---|---|---|---|
+| 1.5 | `7b3f086` (flow `16b7890` and `59ecdd0`, views `4958cd1`, record `7b3f086`) | yes: SIGNOFF PASS, 29 checks, in `signoff run --record` in the release run's clean clone (`runs/release_1_5.rst`), and 30 checks in `signoff run --release` at `7b3f086`; every project check passes | nothing in `signoff/pending`; the items under Known weaknesses below |
 | 1.4 | `48eca2a` (flow `7894ce4`, views `edfb72b`, record `48eca2a`) | no: SIGNOFF PASS, 29 checks, in `signoff run --record` in the release run's clean clone (`runs/release_1_4.rst`), and 30 checks in `signoff run --release` at `48eca2a`; every project check passes but `check-floorplan` | `signoff/pending`: utilization 52.95% against 54% within one point; the items under Known weaknesses below |
 | 1.3 | `862b222` (RTL `8175171`, post-route stage `fa69acb`, views `91409e2`, record `862b222`) | no: SIGNOFF PASS, 29 checks, in `signoff run --record` in the release run's clean clone (`runs/release_1_3.rst`), and 30 checks in `signoff run --release` at `862b222`; every project check passes but `check-floorplan` and `check-clock` | `signoff/pending`: utilization 52.94% against 54% within one point, 14 port registers 31.2 to 32.8 ps from the mean `clk` arrival against 30 ps; the items under Known weaknesses below |
 | 1.2 | `8310eb5` (flow `b1b2e8e`, views `427a2b0`, record `7cc5210`) | no: SIGNOFF PASS, 29 checks, in a full `signoff run --record` in the release run's clean clone (`runs/release_1_2.rst`); every project check passes but `check-floorplan` (utilization); `make signoff` and `signoff run --release` at `8310eb5` in the same clone: SIGNOFF PASS, 30 checks | utilization 52.98% against 54% within one point; the three faults that release 1.3 repairs |
@@ -112,12 +118,16 @@ build and CI do not read; they run at `8f8824d`.
 From release 1.2 on, main's RTL, model, bench and `design.json` are those of release 1.1 (the patch applied), and the
 1.1 targets have left main's Makefile. Release 1.2 is rebuilt at `8310eb5`, and release 1.3 from a clean clone of
 `93074f5` by `make signoff` (about 2 h at 8 threads) and `signoff run signoff/tisza_mae.toml --release`. Release 1.4 is
-built from a clean clone of `48eca2a` or later by `make signoff` and `signoff run signoff/tisza_mae.toml --release`
-(4 h 49 min at 8 threads: detailed routing 66 min and three whole-block routes of 52 to 56 min in the post-route
-stage); its release run went through those stages in steps over three commits, whose later changes leave the earlier
-stages as they ran (`runs/release_1_4.rst`); `make final views` at `f5d4521` in that clone rebuilt nothing. `make signoff` in a clean
-clone of `4f47a24` with an empty HOME then rebuilt it at one go in 4 h 49 min: every database and view equal byte for
-byte to the release run's, SIGNOFF PASS with 30 checks, and every project check passing but `check-floorplan`. `views/` holds release 1.4's LEF abstract and timing models.
+built from a clean clone of `48eca2a` by `make signoff` and `signoff run signoff/tisza_mae.toml --release` (4 h 49 min
+at 8 threads: detailed routing 66 min and three whole-block routes of 52 to 56 min in the post-route stage); its
+release run went through those stages in steps over three commits, whose later changes leave the earlier stages as
+they ran (`runs/release_1_4.rst`), and `make signoff` in a clean clone of `4f47a24` with an empty HOME then rebuilt it
+at one go in 4 h 49 min, every database and view equal byte for byte to the release run's. Release 1.5 is built from a
+clean clone of `7b3f086` or later by `make signoff` and `signoff run signoff/tisza_mae.toml --release`. Its release
+run built every stage at one go from `16b7890` in 3 h 43 min at 8 threads (detailed routing 65 min, two whole-block
+routes of 53 and 56 min in the post-route stage), and then the final stage, GDS and views again at `59ecdd0`, which
+changes the final stage alone; a build at one go from `59ecdd0` or later has not been run (`runs/release_1_5.rst`).
+`views/` holds release 1.5's LEF abstract and timing models.
 
 ## Status
 
@@ -150,10 +160,13 @@ specification, Clock tree), the post-route stage's repair of limits that its own
 (`runs/release_1_4.rst`): every port register within 30 ps of the mean `clk` arrival, mean insertion 285.5 ps; it passes
 the sign-off command and every project check but `check-floorplan` (utilization, listed), so it is not signed off.
 
-Open, in `signoff/pending`: utilization 52.95% against 54% within one point, because the outline is fixed at RTL freeze
-and release 1.2 took 225 um2 of cells out, as its cell-area target asked. The clock-gating check at the clones of
-`upsampler.lanes_gate` (review row C6) has no margin of its own; in the release run it is within the block's worst
-setup slack, +45.1 ps at SS. Why the global router leaves its clock layer range on the trunk, and on short pieces of
+Release 1.5: the spare set (`16b7890`; specification, Spare cells; integration manual, Spare cells), `make
+check-spares` with its fault case (`2c1c782`), the final stage's renaming of nets that bear an instance's name
+(`59ecdd0`), and the release run with its views and record (`runs/release_1_5.rst`): utilization 53.19%, every
+project check passes and `signoff/pending` is empty; signed off.
+
+Open: nothing is listed in `signoff/pending`. The clock-gating check at the clones of `upsampler.lanes_gate` (review
+row C6) has no margin of its own; in the release run it is within the block's worst setup slack, +38.8 ps at SS. Why the global router leaves its clock layer range on the trunk, and on short pieces of
 six other clock nets, was not found; the trunk's guides work round it.
 
 Known weaknesses, not failing any check (those of the ECO concern release 1.1 at `8f8824d`):
@@ -187,11 +200,17 @@ Known weaknesses, not failing any check (those of the ECO concern release 1.1 at
   spread over the die would check the whole die (268 s and 34 GB at 8 threads). In the held-wire route the block's
   bounding box grows to x = 0, which widens the LEF abstract's obstructions by 0.325 um at the west edge; the cause
   was not found.
-- Hold repair adds 1,128 cells: 965 in front of logic gates, 103 at a flop's D and 60 at a scan input. On a sample of
-  251 of them, the repair margin is the largest part of the 27.9 ns need (91%), ahead of clock OCV (38%), leaf skew
-  (12%) and data OCV (10%), with the intrinsic part at -51% (`make report-hold-causes` on release 1.4's final
-  database, `runs/release_1_4.rst`).
-- Hold at FF is +3.3 ps in both modes, the least margin at any corner (sign-off `slack`, `runs/release_1_4.rst`).
+- Hold repair adds 1,097 cells: 941 in front of logic gates, 95 at a flop's D, 60 at a scan input and 1 at a macro pin
+  (`make report-hold-cells` on release 1.5's final database). On a
+  sample of 253 of them, the repair margin is the largest part of the 28.5 ns need (89%), ahead of clock OCV (36%),
+  leaf skew (13%) and data OCV (10%), with the intrinsic part at -48% (`make report-hold-causes` on the same
+  database).
+- Hold at FF is +3.8 ps in both modes, the least margin at any corner (sign-off `slack`, `runs/release_1_5.rst`).
+- The spare set's tie nets are named as their tie cells by `flow/spares.tcl`, which the final stage mends by renaming
+  them (`runs/release_1_5.rst`, Names of the spare ties); the placement script was left as it ran, so that release
+  1.5 rebuilds as it was.
+- The spare flops load the clock trees: clock power 4.438 mW against release 1.4's 4.420 mW, and `scan_en` reaches
+  its farthest enable in 2,443 ps at SS against 2,137 ps.
 - A tile that no box meets can pause the label writes of the next tile with passes by up to 128 cycles at full rate,
   because that tile's window starts to load only after the last pass before has read its own window (76 cycles at 32
   lanes) and its first pass then follows the drain. The label port idles for at most 8 of those cycles (design review
@@ -222,7 +241,7 @@ Known weaknesses, not failing any check (those of the ECO concern release 1.1 at
 | `flow/` | the Tcl flow, a file a stage, driven by the `Makefile` |
 | `scripts/` | the flow's helpers and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the list of open items (`pending`) |
-| `views/` | the committed hand-off views written by `make views`: LEF abstract and SS and FF timing models (release 1.4's) |
+| `views/` | the committed hand-off views written by `make views`: LEF abstract and SS and FF timing models (release 1.5's) |
 | `tests/` | model self-test, unit benches, test cases and check inputs |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `eco/` | release 1.1's ECO scripts, patch and sign-off configuration, which run at `8f8824d`; main's build and CI do not read them |
@@ -239,7 +258,7 @@ copied here.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command of continuous integration: `make ci` |
-| `make ci` | model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan check, and the 16-lane bench (`make bench-lanes16`) |
+| `make ci` | model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan and spare checks, and the 16-lane bench (`make bench-lanes16`) |
 | `make bench-lanes16` | the top-level bench on a 16-lane copy of the RTL: the pass-rate test and the workload at 200 cycles a pass |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make route` / `make eco` / `make final` | clock tree, routing, post-route ECO, fill, GDS |
@@ -248,6 +267,7 @@ copied here.
 | `make report-clock-power`, `make report-hold-causes` | the clock group's power split by part of the tree; the hold cells' need split into skew, OCV, margin and the rest |
 | `make check-clock-loads`, `make check-clock-insertion` | no clock-tree cell that drives nothing; `clk` mean insertion at SS at most 300 ps with LVT clock cells |
 | `make check-lef`, `make check-floorplan`, `make check-slices` | the hand-off abstract, the outline and floorplan, the byte slices |
+| `make check-spares` | the spare set (specification, Spare cells): counts by group, clock and master, place, clocks, chains and ties |
 | `make check-scan-enable` | `scan_en`'s tree timed at SS from the pin to every scan-flop and clock-gate enable, against the 5.5 ns of the integration manual, Shift mode |
 | `make report-clock-tree`, `make report-hold-cells` | the clock tree's levels, insertion and skew at SS and FF; the hold cells by where their paths continue, against the limit of 1,198 |
 | `make check-selftest` | every project check, and the post-route stage's closing slew and capacitance check, on its bad input, each of which must fail |
