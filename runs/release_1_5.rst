@@ -121,6 +121,10 @@ to 1,803 ps to 64 clock gates; budget 5.5 ns), ``report-clock-tree`` (830 cells,
 report-hold-causes`` then: 253 of 1,097 sampled, need 28.5 ns, margin 89%, clock OCV 36%, leaf skew 13%, data OCV
 10%, intrinsic -48% (release 1.4: 27.9 ns, 91%, 38%, 12%, 10%, -51%).
 
+``make check-selftest`` at ``0259d40`` in the clone passed: every project check failed on its bad input, the spare
+set's case among them, and the post-route stage's closing check did too. ``.ci/run`` in a clean clone of ``0259d40``
+with an empty HOME passed in 19 minutes.
+
 Where main stands
 -----------------
 

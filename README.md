@@ -137,8 +137,9 @@ runs; constraints for both modes; the Tcl flow through GDS, with scan, clock tre
 both modes at global route and a post-route stage that routes the block again after a repair; the project's own
 checks; hand-off views built as one set with a manifest (`make views`), the LEF abstract and SS and FF timing models
 committed in `views/`; the integration manual (`doc/integration.rst`); release 1.1 as an ECO (at `8f8824d`), with its
-review rows, bench cases, views and run record; release 1.1's function on main; CI (`make ci`, 17 minutes in a clean
-clone at `63a4903` with an empty HOME, beside the first stages of another run; later commits change documents only).
+review rows, bench cases, views and run record; release 1.1's function on main; CI (`make ci`, 19 minutes in a clean
+clone of `0259d40` with an empty HOME, beside `make check-selftest` in the release clone; later commits change documents
+only).
 
 Release 1.2: the baseline of release 1.1's clock power, tree and hold cells (`runs/release_1_2.rst`); the clock tree
 designed and reviewed (specification, Clock tree; design review, Release 1.2) and built by the flow
